@@ -1,0 +1,117 @@
+{
+  "top": "octans_encap",
+  "files": [
+    "rtl/octans_clock_gate.sv",
+    "rtl/octans_clock_mux.sv",
+    "rtl/octans_sync.sv",
+    "rtl/octans_reset_sync.sv",
+    "rtl/octans_sram_256x128.sv",
+    "rtl/octans_regfile_64x64.sv",
+    "rtl/octans_skid_buffer.sv",
+    "rtl/octans_arbiter.sv",
+    "rtl/octans_grant_queue.sv",
+    "rtl/octans_ingress.sv",
+    "rtl/octans_template_store.sv",
+    "rtl/octans_merge_select.sv",
+    "rtl/octans_merge_rank.sv",
+    "rtl/octans_merge_position.sv",
+    "rtl/octans_merge_pack.sv",
+    "rtl/octans_option_queue.sv",
+    "rtl/octans_merge.sv",
+    "rtl/octans_inserter_edit.sv",
+    "rtl/octans_inserter_shifter.sv",
+    "rtl/octans_inserter.sv",
+    "rtl/octans_gray_sync.sv",
+    "rtl/octans_egress_write.sv",
+    "rtl/octans_egress_read.sv",
+    "rtl/octans_egress.sv",
+    "rtl/octans_axil_slave.sv",
+    "rtl/octans_counters.sv",
+    "rtl/octans_control.sv",
+    "rtl/octans_encap.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.941176,
+      "target_ns": 0.941176
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 1.882353,
+      "target_ns": 1.882353
+    },
+    {
+      "port": "tx_clk",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tx_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "octans_encap_tb",
+    "files": [
+      "tb/octans_encap_tb_axil_monitor.sv",
+      "tb/octans_encap_tb_stream_monitor.sv",
+      "tb/octans_encap_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": null,
+    "plusargs": [
+      "+test=directed",
+      "+test=full_option",
+      "+test=late_frame",
+      "+test=random_1",
+      "+test=random_2",
+      "+test=tables",
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_tx",
+      "+test=reset_cfg",
+      "+test=reset_sweep"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/octans_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/octans_encap/setup.tcl",
+    "sdc": [
+      "flow/octans_encap.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
