@@ -1,0 +1,116 @@
+# Octans-ENCAP build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_BLOCK ?= octans_encap
+FLOW_BUILD ?= build/flow
+FLOW_THREADS ?= 8
+OPENROAD ?= openroad
+YOSYS ?= yosys
+
+# RTL: the file list in design.json once it exists, else every rtl/*.sv
+ifneq ($(wildcard design.json),)
+FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+else
+FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
+endif
+
+export FLOW_BLOCK FLOW_BUILD FLOW_THREADS FLOW_RTL
+
+BLOCK_DIR := flow/$(FLOW_BLOCK)
+STAMPS := $(FLOW_BUILD)/stamps
+STAMP := flow/lib/stamp.sh
+RUN_OPENROAD = $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS)
+
+SETTINGS := flow/lib/platform.tcl $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/clock.tcl
+SDC_FILES := $(wildcard flow/$(FLOW_BLOCK).*.sdc)
+SESSION := flow/lib/common.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_THREADS)
+
+.PHONY: all synth floorplan global_place place ci-flow check-floorplan check-floorplan-bad early clean-flow FORCE
+
+all: place
+
+# ---------------------------------------------------------------------------
+# Flow: synthesis through detailed placement
+# ---------------------------------------------------------------------------
+
+synth: $(FLOW_BUILD)/synth.v
+floorplan: $(FLOW_BUILD)/floorplan.odb
+global_place: $(FLOW_BUILD)/global_place.odb
+place: $(FLOW_BUILD)/place.odb
+
+$(STAMPS)/synth.hash: FORCE
+	@$(STAMP) $@ $(FLOW_RTL) flow/lib/synth.tcl flow/lib/abc_delay.script $(SETTINGS)
+
+$(FLOW_BUILD)/synth.v: $(STAMPS)/synth.hash
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(YOSYS) -c flow/lib/synth.tcl -l $(FLOW_BUILD)/logs/synth.log > /dev/null
+	@cat $(FLOW_BUILD)/reports/synth_units.txt
+
+$(STAMPS)/floorplan.hash: $(FLOW_BUILD)/synth.v FORCE
+	@$(STAMP) $@ $< flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/geometry.tcl $(BLOCK_DIR)/floorplan.tcl $(SESSION)
+
+$(FLOW_BUILD)/floorplan.odb: $(STAMPS)/floorplan.hash
+	$(RUN_OPENROAD) flow/lib/floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/logs/floorplan.log > /dev/null
+	@cat $(FLOW_BUILD)/reports/floorplan.txt
+
+$(STAMPS)/global_place.hash: $(FLOW_BUILD)/floorplan.odb FORCE
+	@$(STAMP) $@ $< flow/lib/global_place.tcl flow/lib/scan.tcl $(SESSION)
+
+$(FLOW_BUILD)/global_place.odb: $(STAMPS)/global_place.hash
+	$(RUN_OPENROAD) flow/lib/global_place.tcl 2>&1 | tee $(FLOW_BUILD)/logs/global_place.log > /dev/null
+	@cat $(FLOW_BUILD)/reports/scan_chains.txt | cut -d' ' -f1-4
+
+$(STAMPS)/place.hash: $(FLOW_BUILD)/global_place.odb FORCE
+	@$(STAMP) $@ $< flow/lib/place.tcl flow/lib/timing_report.tcl $(BLOCK_DIR)/eco.tcl $(SESSION)
+
+$(FLOW_BUILD)/place.odb: $(STAMPS)/place.hash
+	$(RUN_OPENROAD) flow/lib/place.tcl 2>&1 | tee $(FLOW_BUILD)/logs/place.log > /dev/null
+	@head -8 $(FLOW_BUILD)/reports/place_timing.txt
+
+# ---------------------------------------------------------------------------
+# Flow checks for CI
+# ---------------------------------------------------------------------------
+
+# Through global placement; fails on an unconstrained endpoint, a constraint that matches nothing,
+# an illegal macro or an unconnected supply, then holds the placement to the floorplan and scan targets
+ci-flow: $(FLOW_BUILD)/global_place.odb
+	@for sdc in $(SDC_FILES); do \
+	  echo "flow checks with $$sdc"; \
+	  CI_SDC=$$sdc $(RUN_OPENROAD) flow/lib/ci_checks.tcl 2>&1 | tee $(FLOW_BUILD)/logs/ci_checks.$$(basename $$sdc).log \
+	    | grep -E '^(FAIL|flow checks)' | head -40; \
+	  grep -q '^flow checks: 0 failures' $(FLOW_BUILD)/logs/ci_checks.$$(basename $$sdc).log || exit 1; \
+	done
+	CHECK_DB=$(FLOW_BUILD)/global_place.odb $(RUN_OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(FLOW_BUILD)/logs/check_floorplan.log | grep -E '^(FAIL|PASS|floorplan)'
+
+check-floorplan: $(FLOW_BUILD)/place.odb
+	CHECK_DB=$< $(RUN_OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(FLOW_BUILD)/logs/check_floorplan.log | grep -E '^(FAIL|PASS|floorplan)'
+
+# The floorplan check must fail on a known bad floorplan
+check-floorplan-bad:
+	@mkdir -p $(FLOW_BUILD)/logs
+	@if CHECK_DB=tests/cases/floorplan_bad/floorplan_bad.def $(RUN_OPENROAD) scripts/check_floorplan.tcl \
+	    > $(FLOW_BUILD)/logs/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	@grep -E '^FAIL' $(FLOW_BUILD)/logs/check_floorplan_bad.log
+	@for item in orientation pin_side pin_layer channel keep_out scan_chains; do \
+	  grep -q "^FAIL $$item" $(FLOW_BUILD)/logs/check_floorplan_bad.log \
+	    || { echo "bad floorplan: no $$item failure"; exit 1; }; done
+	@echo "check_floorplan failed on the bad floorplan, as it must"
+
+# Constraints and taps before routing, on the placed database
+early: $(FLOW_BUILD)/global_place.odb
+	signoff run signoff/$(FLOW_BLOCK).toml --early $<
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)/stamps $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs
+
+# ---------------------------------------------------------------------------
+# Verification: test, model and bench targets
+# ---------------------------------------------------------------------------
+
+FORCE:

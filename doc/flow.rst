@@ -1,0 +1,153 @@
+Implementation flow
+===================
+
+Octans-ENCAP is implemented flat, as one level, with yosys and OpenROAD on the ASAP7 kit. The
+flow is a small Tcl library in ``flow/lib`` with the block's own settings in ``flow/octans_encap``,
+and make drives it. Every stage reads the database of the stage before it and writes its own under
+``build/flow``.
+
+Running it
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+   * - ``make synth``
+     - ``build/flow/synth.v`` and the cells by unit in ``build/flow/reports/synth_units.txt``
+   * - ``make floorplan``
+     - ``build/flow/floorplan.odb``: scan flops, die, macros, pins, taps and power grid
+   * - ``make global_place``
+     - ``build/flow/global_place.odb``: timing-driven placement and the 16 scan chains
+   * - ``make place``
+     - ``build/flow/place.odb``: electrical repair, detailed placement and
+       ``build/flow/reports/place_timing.txt``
+   * - ``make ci-flow``
+     - the flow through global placement, then the flow checks and the floorplan check
+   * - ``make check-floorplan``
+     - the floorplan check on the detailed placement
+   * - ``make check-floorplan-bad``
+     - shows that the floorplan check fails on ``tests/cases/floorplan_bad``
+   * - ``make early``
+     - ``signoff run --early`` on the globally placed database
+
+A stage reruns when the content of its inputs changes: scripts, settings, constraints, the RTL, or
+the database or netlist of the stage before. ``flow/lib/stamp.sh`` keeps a hash of them in
+``build/flow/stamps``, so touching a file without changing it reruns nothing. The RTL list comes from
+``design.json`` once it exists, and otherwise from ``rtl/*.sv``. Tools run on ``FLOW_THREADS``
+threads (8 unless set), so that runs repeat.
+
+Constraints
+-----------
+
+The SDC is written in ps and fF. There is one file for each sign-off mode, arranged by clock and
+interface:
+
+``flow/octans_encap.func.sdc``
+   core_clk, cfg_clk and tx_clk on their ports, test_mode and scan_en held at 0. scan_in and
+   scan_out are bounded by the 2 ns scan budget with ``set_max_delay``, since scan_clk does not
+   run in this mode.
+``flow/octans_encap.shift.sdc``
+   scan_clk alone, test_mode and scan_en held at 1. Every data port is timed against scan_clk at
+   the 2 ns scan budget in this mode, so no endpoint is left unconstrained.
+
+The flow itself reads ``flow/octans_encap.flow.sdc``. It sources the functional file with the test
+controls left free and adds scan_clk with the scan port delays, so placement and repair see the
+functional paths and the shift paths in one session. scan_clk and the functional clocks meet only
+behind the three clock multiplexers, which is the one place where a physically exclusive clock
+group is used.
+
+core_clk and cfg_clk are synchronous and are timed both ways without exceptions. tx_clk is
+asynchronous to both, and each crossing is bounded by ``set_max_delay -ignore_clock_latency`` at
+the faster clock's period, with its hold check removed. Each reset is an asynchronous input with a
+bound of one period of its own clock. Port delays count from the mean clock arrival through
+``at_mean_arrival``, so after the clock tree is built the SDC must be read again with
+``clock_tree_built`` set to 1.
+
+Synthesis
+---------
+
+Synthesis reads the RTL with ``read_slang`` and keeps each unit under the top apart through mapping,
+so that every cell in the flat netlist carries its unit's prefix (``u_merge.`` and so on). The
+cells-by-unit report is taken from those prefixes after flattening. Flops are mapped to RVT
+``DFFHQNx1``. Flops without a scan twin (``DFFHQx4``, the negative-edge and latch cells), the
+integrated clock gates and the scan flops are kept out of mapping. Adders use a parallel-prefix
+structure in place of the kit's full adders, and ABC maps the logic for delay over the RVT, LVT and
+SLVT libraries at the slow corner. The report gives the SLVT share, whose limit is 28% of cells.
+
+Floorplan
+---------
+
+The core height is set by the SRAM columns: 84 um of macro and a 6.5 um strip of rows above it,
+rounded up to whole rows. The width follows from the scan-inserted cell area at 48% of the
+placeable area, which is the core less the macros, their 2.16 um keep-outs and the channels between
+them. Regions are laid out west to east, and each region's width comes from its own cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - control
+     - ``u_control`` and the cfg reset and clock multiplexer, under the AXI4-Lite and scan pins
+   * - template store
+     - six ``fakeram_256x128`` in three back-to-back pairs (``R0`` then ``MY``) flush with the south
+       edge, with two 14.04 um channels between the pairs. Banks 4 and 5 are nearest the merge unit.
+   * - merge
+     - ``u_merge`` under the descriptor pins
+   * - ingress and inserter
+     - ``u_ingress`` and ``u_inserter`` under the frame pins, whose fp and xp bits alternate by byte
+       lane
+   * - egress
+     - four ``fakeregfile_64x64`` in two columns of two against the north edge, facing each other
+       across a 14.04 um channel, with the tx stage below them over the MAC pins
+
+Macros are found by master and hierarchical name, placed on the site grid in x and on the M4 track
+grid in y, and fixed. Each has a hard keep-out of 2.16 um, and the channels take cells at half
+density, so that the registers beside the macro pins fit there. North and south pins alternate
+between M5 and M7, west pins between M4 and M6.
+
+The power grid has rails on M1 and M2 and a mesh of 0.8 um straps at a 5.4 um pitch on M8 and M9.
+The rails and the macros' M4 pins reach M9 through stacked vias. The M8 straps are in a grid of
+their own, because pdngen otherwise looks for a connection from every row to M8, which runs
+parallel to the rails. Signals route on M1 to M7, and clock wires are estimated on M5.
+
+Scan
+----
+
+The ASAP7 scan flops have no pin-compatible plain twin, so ``flow/lib/scan.tcl`` replaces each
+``DFFHQNx1`` with an ``SDFHx1`` beside it after synthesis and moves its connections over. Both have
+only QN with the same polarity, so the function is unchanged, and every chain inverts at each stage.
+After global placement the same file stitches 16 chains. Flops are ordered by domain (cfg, core,
+then tx) and within a domain by 10 um column bands walked up and down, and the list is cut into 16
+chains of equal length. A chain that passes into another domain gets a ``DLLx1`` lockup latch,
+clocked like the last flop before it. No chain ends on a synchronizer's first stage.
+``build/flow/reports/scan_chains.txt`` lists each chain.
+
+Checks
+------
+
+``make ci-flow`` reads each SDC in turn on the globally placed database and fails on a warning while the SDC is read (an object that matches nothing), on an
+unconstrained endpoint or a clock problem found by ``check_setup``, on a macro that is not fixed,
+not ``R0`` or ``MY``, off the manufacturing grid, outside the core or overlapping another, and on a
+supply pin without a net or a supply grid that does not reach the macros. In the shift SDC the
+unconstrained-endpoint check is left out, because OpenSTA passes no edge through a clock gate whose
+test enable is held at 1, so the gated registers look unclocked there. The flow SDC, with scan_en
+free, times them.
+
+``scripts/check_floorplan.tcl`` holds a placed database to the floorplan and scan targets:
+utilization between 44% and 52% of the placeable area, a keep-out of at least 2 um around every
+macro, at least 14 um between macros that do not abut (macros under 0.1 um apart count as abutting,
+because the stacked regfiles keep their pins on the M4 tracks), aspect ratio of at least 3, pins on their
+edge and layers, tx pins over at least 30 um, macro orientation, signal layers M1 to M7 and supply
+wires only on M1, M2, M8 and M9, and 16 chains within 10% of each other that change domain only at a
+lockup latch.
+
+Not yet in the flow
+-------------------
+
+Clock tree synthesis, routing, hold repair and the hand-off views are the next stages. Detailed
+placement has not yet finished on a full-size design (it ran for over 30 minutes and was stopped).
+The flow SDC still times scan-in paths with the functional clocks, because scan_en is free there.
+``flow/octans_encap/clock.tcl`` holds the clock settings that they will use.

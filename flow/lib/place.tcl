@@ -1,0 +1,20 @@
+# Placement stage: electrical repair, detailed placement and placed timing
+source flow/lib/common.tcl
+source flow/lib/timing_report.tcl
+source flow/$::env(FLOW_BLOCK)/eco.tcl
+load_stage global_place
+read_flow_sdc
+set_dont_use $dont_use
+
+estimate_parasitics -placement
+repair_design {*}$repair_design_args
+global_connect
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+write_timing_report $build/reports/place_timing.txt "Placed timing, SS corner, placement parasitics, 5% OCV, flow SDC"
+report_design_area
+save_stage place

@@ -1,0 +1,4 @@
+# Octans-ENCAP repair settings after placement
+
+# Slew and capacitance margins leave room for the clock tree and routing
+set repair_design_args {-slew_margin 20 -cap_margin 20}
