@@ -81,19 +81,21 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": null,
+    "timescale": "1ns/1ps",
+    "seconds": 20,
     "plusargs": [
-      "+test=directed",
-      "+test=full_option",
-      "+test=late_frame",
-      "+test=random_1",
-      "+test=random_2",
-      "+test=tables",
       "+test=workload",
-      "+test=reset_core",
-      "+test=reset_tx",
-      "+test=reset_cfg",
-      "+test=reset_sweep"
+      "+test=full_option",
+      "+test=directed",
+      "+test=random_1 +seed=1",
+      "+test=random_2 +seed=2",
+      "+test=late_frame",
+      "+test=tables",
+      "+test=reset_core +case=random_1 +seed=3",
+      "+test=reset_tx +case=workload +seed=4",
+      "+test=reset_cfg +case=random_2 +seed=5",
+      "+test=reset_sweep +case=workload +seed=6",
+      "+test=reset_sweep +case=random_2 +seed=7"
     ]
   },
   "spec": "doc/interface.rst",

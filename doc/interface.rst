@@ -218,8 +218,9 @@ The edits, all done in flight:
    * - UDP checksum, at ``U + 6``
      - unchanged if it is 0; otherwise ``~S``, and 0xFFFF where ``~S`` is 0x0000
 
-For the UDP checksum ``S`` is the one's-complement sum of ``~HC``, twice ``~old_udp_length`` and
-``new_udp_length`` (the UDP header and the pseudo-header both carry the length), ``~old_word`` and
+For the UDP checksum ``S`` is the one's-complement sum of ``~HC``, the pair ``~old_udp_length``
+and ``new_udp_length`` taken twice (the UDP header and the pseudo-header both carry the length),
+``~old_word`` and
 ``new_word`` for the Geneve header's first 16-bit word, and the area's sum. The area's sum is the
 template sum from bank 5 plus, for each metadata option, its header as two 16-bit words and, with
 length 1, its value as two 16-bit words. Because every option starts on a 4-byte boundary and

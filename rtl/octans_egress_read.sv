@@ -190,16 +190,17 @@ module octans_egress_read (
 
   always_ff @(posedge out_clk) begin
     tx_axis_tdata <= queue_data[queue_head];
-    tx_axis_tkeep <= head_keep;
   end
 
   always_ff @(posedge clk) begin
     if (tx_hold) begin
       out_valid     <= 1'b0;
+      tx_axis_tkeep <= 32'd0;
       tx_axis_tlast <= 1'b0;
       tx_axis_tuser <= 1'b0;
     end else if (pop) begin
       out_valid     <= 1'b1;
+      tx_axis_tkeep <= head_keep;
       tx_axis_tlast <= head_status[6];
       tx_axis_tuser <= head_status[7];
     end else if (tx_axis_tready) begin
