@@ -76,6 +76,8 @@ class Case:
         self.regs = []
         self.mid = []
         self.final = []
+        self.format_writes = []
+        self.switch = []
         self.stream = self.regs
         self.traffic = {"fp": [], "xp": []}
         self.notes = []
@@ -201,6 +203,10 @@ class Case:
         write_hex(os.path.join(folder, "final.hex"), 48, self.final)
         if self.mid:
             write_hex(os.path.join(folder, "mid.hex"), 48, self.mid)
+        if self.format_writes:
+            write_hex(os.path.join(folder, "formats.hex"), 48, self.format_writes)
+        if self.switch:
+            write_hex(os.path.join(folder, "switch.hex"), 16, self.switch)
         for source in ("fp", "xp"):
             descriptors = []
             inputs = []
@@ -517,21 +523,45 @@ def full_option():
     return case
 
 
+def area_differs(descriptor, frame, template, before, after, label):
+    # frame k-1 and frame k are only checked if the two format sets give them different areas
+    old = process_frame(bytes(frame), descriptor, template, before).area
+    new = process_frame(bytes(frame), descriptor, template, after).area
+    assert old.data != new.data and old.sum != new.sum and old.critical != new.critical, label
+
+
 def tables():
     case = Case("tables", 0x0C7A0005, [
         "Spare-index rewrite. regs.hex loads template 7 and an old version of template 9.",
         "fp frames 0 to 29 and every xp frame use template 7. mid.hex rewrites template 9",
         "row by row (all six banks) while that traffic runs, and fp frames 30 to 59 use template 9,",
         "so their output needs the new rows in every bank.",
+        "formats.hex writes four new formats during traffic, and descriptors 40 on of each source",
+        "use them. A cfg reset comes before descriptor 50 of each source, and descriptors 50 on use",
+        "the default formats. switch.hex holds the two indices.",
     ])
     rng = case.rng
     identity_reads(case)
-    case.load_formats([Format(0x0102, 0x03, 1), Format(0x0102, 0x03, 0), Format(0x0200, 0x01, 1),
-                       Format(0x0101, 0x90, 0)])
+    old_formats = [Format(0x0102, 0x03, 1), Format(0x0102, 0x03, 0), Format(0x0200, 0x01, 1),
+                   Format(0x0101, 0x90, 0)]
+    case.load_formats(old_formats)
     case.load_template(7, template_rows([option(rng, 0x0101, 0x01, 1), option(rng, 0x0102, 0x04, 2),
                                          option(rng, 0x0300, 0x01, 0)]))
     case.load_template(9, template_rows([option(rng, 0x0100, 0x01, 0), option(rng, 0x0105, 0x01, 4)]))
     switch = 30
+    format_switch = 40
+    cfg_switch = 50
+    case.switch = [format_switch, cfg_switch]
+
+    # masks of the frames on either side of a change, chosen so that order, sum and C bit all move
+    edge_masks = {
+        format_switch: {"fp": 0x9, "xp": 0x6},
+        cfg_switch: {"fp": 0xC, "xp": 0x5},
+    }
+    new_formats = [Format(0x0300, 0x02, 0), Format(0x0100, 0x01, 1), Format(0x0102, 0x84, 1),
+                   Format(0x0101, 0x10, 1)]
+    defaults = [Format(0, k, 1) for k in range(4)]
+    edges = []
 
     for number in range(60):
         if number == switch:
@@ -540,15 +570,47 @@ def tables():
                                                  option(rng, 0x0102, 0x83, 3), option(rng, 0x0400, 0x01, 2),
                                                  option(rng, 0x0401, 0x01, 1)]))
             case.stream = case.regs
+        if number == format_switch:
+            case.stream = case.format_writes
+            for k, fmt in enumerate(new_formats):
+                case.write(REG_FORMAT[k], fmt.register())
+            case.stream = case.regs
+        if number == cfg_switch:
+            case.engine.cfg_reset()
         for source in ("fp", "xp"):
             template = 9 if source == "fp" and number >= switch else 7
             outer = sized_outer(rng, 3 * BEAT_BYTES + 1, rng.choice((4, 6)), rng.choice((0, 1)), rng.random() < 0.3)
-            case.add(source, "", outer, template, rng.getrandbits(4))
+            mask = rng.getrandbits(4)
+            for index, masks in edge_masks.items():
+                if number in (index - 1, index):
+                    template = 7
+                    mask = masks[source]
+            case.add(source, "", outer, template, mask)
+            if any(number in (index - 1, index) for index in edge_masks):
+                edges.append((source, number, case.traffic[source][-1]))
     case.read_counters()
+
+    # the frames on either side of each change tell the two format sets apart
+    for source, number, (descriptor, frame, result, _) in edges:
+        before, after = (old_formats, new_formats) if number < cfg_switch - 1 else (new_formats, defaults)
+        area_differs(descriptor, frame, case.engine.template(7), before, after, (source, number))
+        label = "before" if number in (format_switch - 1, cfg_switch - 1) else "after"
+        case.traffic[source][number] = (descriptor, frame, result, "%s a format change" % label)
+
     case.notes += [
         "switch",
         "  The testbench starts mid.hex during traffic and holds fp descriptor %d back until every" % switch,
         "  commit in it has responded OKAY. xp frames and fp frames 0 to %d use template 7 only." % (switch - 1),
+        "  Descriptors %d of both sources wait until xp descriptor %d and then fp descriptor %d have been" % (
+            format_switch, format_switch - 1, format_switch - 1),
+        "  accepted. formats.hex starts in the cycle after fp descriptor %d is accepted, and descriptors" % (
+            format_switch - 1),
+        "  %d are held until every write in it has its response. Descriptors %d are held until both" % (
+            format_switch, cfg_switch),
+        "  sources' descriptors %d have been accepted and 20 more core cycles, then cfg_rst_n is" % (cfg_switch - 1),
+        "  asserted for its minimum length, and the hold ends as it rises. Frames %d, %d, %d and %d" % (
+            format_switch - 1, format_switch, cfg_switch - 1, cfg_switch),
+        "  use template 7 and differ in order, sum and C bit between the two format sets around them.",
     ]
     return case
 
