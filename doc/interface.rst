@@ -5,7 +5,8 @@ Octans-ENCAP takes frames from two north sources, the fast path (``fp_``) and th
 (``xp_``), inserts a Geneve option area built from a template and up to four metadata values, and
 sends the frames to the MAC on the south side. This document gives what is seen at the ports and
 registers, fully enough to verify the block from it. ``OPT_WORDS`` is the largest option area in
-32-bit words (24 in this design).
+32-bit words (16 in this design, the value chosen at the first synthesis within the range of 16
+to 24).
 
 Ports
 -----

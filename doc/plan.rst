@@ -46,7 +46,7 @@ a small wrapper of its own.
        computes its length ``A``, C bit and one's-complement sum beside rank and pack.
      - descriptor fields and the four sampled formats carried through the stages, key capture
        (2 x 128), byte capture (4 x 128), the before-matrix of the rank stage, positions, the
-       packed area (768 bits at 24 words), and a 2-entry option queue of 810 bits an entry
+       packed area (512 bits at 16 words), and a 2-entry option queue
    * - inserter (``u_inserter``)
      - core
      - Edits the Geneve, IP and UDP header fields in flight, checks the frame-side
@@ -187,10 +187,12 @@ beat, and its source's error counter counts it.
 Throughput
 ----------
 
-The inserter puts out one beat per core cycle. A 64-byte inner frame under IPv6 with a full
-96-byte option area is 14 + 40 + 8 + 8 + 96 + 64 = 230 bytes. That is 8 beats, so it leaves in 8
-cycles. Its input is 134 bytes in 5 beats, and the ingress holds the source for the other 3
-cycles.
+The inserter puts out one beat per core cycle. The largest option area, ``OPT_WORDS``, was
+planned at 24 words and set to 16 at the first synthesis, where every value from 16 to 24 came out
+above the planned cell count and 16 came nearest (runs/opt-words.rst). A 64-byte inner frame under
+IPv6 with a full 64-byte option area is 14 + 40 + 8 + 8 + 64 + 64 = 198 bytes. That is 7 beats,
+so it leaves in 7 cycles. Its input is 134 bytes in 5 beats, and the ingress holds the source for
+the other 2 cycles. At 24 words the same frame would be 230 bytes and 8 cycles.
 
 The MAC takes one beat per ``tx_clk`` cycle, 256 bits at 781.25 MHz, which is 200 Gb/s. The core
 side writes at most one beat per core cycle, which is 1062.5 / 781.25 = 1.36 beats per tx cycle.

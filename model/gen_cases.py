@@ -259,6 +259,21 @@ def option(rng, option_class, option_type, words):
     return (option_class, option_type, rng.randbytes(4 * words))
 
 
+def area_words(case, template, mask):
+    formats = case.engine.format_list()
+    metadata = sum(1 + formats[k].length for k in range(4) if (mask >> k) & 1)
+    return case.engine.template(template).words() + metadata
+
+
+def fitting_mask(case, template, growth=False):
+    # redraw until the area fits in OPT_WORDS, and is not empty when growth is asked for
+    while True:
+        mask = case.rng.getrandbits(4)
+        words = area_words(case, template, mask)
+        if words <= OPT_WORDS and (words or not growth):
+            return mask
+
+
 def identity_reads(case):
     case.read(REG_ID)
     case.read(REG_PARAMS)
@@ -304,8 +319,8 @@ def directed():
         4: [option(rng, 0x0100, 0x03, 2), option(rng, 0x0100, 0x04, 0)],
         5: [option(rng, 0x0100, 0x81, 1)],
         6: [],
-        7: [option(rng, 0x0100, 0x01, 3), option(rng, 0x0100, 0x02, 3), option(rng, 0x0200, 0x01, 3),
-            option(rng, 0x0300, 0x7F, 3)],
+        7: [option(rng, 0x0100, 0x01, 1), option(rng, 0x0100, 0x02, 1), option(rng, 0x0200, 0x01, 1),
+            option(rng, 0x0300, 0x7F, 1)],
         8: [option(rng, 0x0010 + k // 2, 0x10 * k, k % 2) for k in range(8)],
         9: [option(rng, 0x0100, k, 0) for k in range(8)],
         10: [option(rng, 0x0100, 0x01, 8), option(rng, 0x0100, 0x02, 7)],
@@ -313,6 +328,9 @@ def directed():
         12: [option(rng, 0x0200, 0x01, 0), option(rng, 0x0100, 0x09, 1)],
         13: [option(rng, 0x0100, 0x03, 0), option(rng, 0x0100, 0x03, 1)],
         14: [option(rng, 0xFFFF, 0xFF, 31)],
+        15: [option(rng, 0x0100, 0x01, 3), option(rng, 0x0100, 0x02, 3), option(rng, 0x0200, 0x01, 3),
+             option(rng, 0x0300, 0x7F, 3)],
+        16: [option(rng, 0x0100, 0x04, 3), option(rng, 0x0200, 0x11, 4)],
     }
     for index, options in templates.items():
         count = 9 if index == 9 else None
@@ -369,6 +387,7 @@ def directed():
     add("metadata only, IPv4", Outer(4), 6, 0x6)
     add("full area of OPT_WORDS words, IPv4", Outer(4), 7, 0xF)
     add("full area of OPT_WORDS words, IPv6", Outer(6), 7, 0xF)
+    add("full area from a 16-word template alone", Outer(6), 15, 0x0)
 
     # frame lengths
     add("frame of exactly opt_offset bytes", Outer(4, inner_length=0), 1, 0x1)
@@ -392,6 +411,7 @@ def directed():
     add("bad: option count 9", Outer(4), 9, 0x0)
     add("bad: template of 17 words", Outer(6), 10, 0x0)
     add("bad: template of 18 words, area 26 words", Outer(4), 11, 0xF)
+    add("bad: area of 17 words from a 9-word template", Outer(6), 16, 0xF)
     add("bad: template option of 31 words", Outer(4), 14, 0x0)
     add("bad: IPv4 total length overflows", Outer(4), 1, 0x1, "ip_overflow")
     add("bad: IPv6 payload length overflows", Outer(6), 1, 0x1, "ip_overflow")
@@ -406,6 +426,10 @@ def directed():
 
         # directed intent against the model
         assert result.inconsistent == label.startswith("bad:"), (label, result.errors)
+        if label.startswith("bad: area of"):
+            assert result.errors == [(4, "option area above OPT_WORDS")], (label, result.errors)
+        if "full area" in label:
+            assert result.area.words == OPT_WORDS, label
 
     case.read_counters()
     return case
@@ -457,7 +481,8 @@ def saturated(name, seed, frames_per_source, summary):
         for source in ("fp", "xp"):
             ip_version = rng.choice((4, 4, 6))
             outer = sized_outer(rng, 3 * BEAT_BYTES + 1, ip_version, rng.choice((0, 0, 1)), rng.random() < 0.5)
-            case.add(source, "", outer, rng.choice(indices), rng.getrandbits(4))
+            template = rng.choice(indices)
+            case.add(source, "", outer, template, fitting_mask(case, template))
     case.read_counters()
     return case
 
@@ -478,8 +503,8 @@ def workload():
     case = saturated("workload", 0x0C7A0002, 150, [
         "Both sources saturated: 150 frames each, every frame at least 4 beats, IPv4 and IPv6,",
         "with and without a VLAN tag, UDP checksum 0 in about half of the frames, templates of",
-        "0 to 16 words and metadata masks 0 to 15. No inconsistent frames. Used for the line",
-        "rate figure and the power activity.",
+        "0 to 16 words and metadata masks drawn until the area fits in OPT_WORDS (%d) words." % OPT_WORDS,
+        "No inconsistent frames. Used for the line rate figure and the power activity.",
     ])
     add_rate_notes(case)
     return case
@@ -502,23 +527,26 @@ def late_frame():
 def full_option():
     case = Case("full_option", 0x0C7A0004, [
         "40 back-to-back fp frames, IPv6, 64-byte inner frames, full option area of OPT_WORDS",
-        "(24) words: a 16-word template and four 2-word metadata options. Each frame is 134",
-        "bytes (5 beats) in and 230 bytes (8 beats) out. xp sends nothing.",
+        "(%d) words: an unsorted template of eight 1-word options and four 2-word metadata" % OPT_WORDS,
+        "options, twelve options ranked in all, with one critical template option. Each frame",
+        "is 134 bytes (5 beats) in and 198 bytes (7 beats) out. xp sends nothing.",
     ])
     rng = case.rng
     identity_reads(case)
-    options = [option(rng, 0x0102, 0x01, 3), option(rng, 0x0102, 0x05, 3), option(rng, 0x0104, 0x02, 3),
-               option(rng, 0x0107, 0x01, 3)]
+    options = [option(rng, 0x0107, 0x01, 0), option(rng, 0x0102, 0x01, 0), option(rng, 0x0104, 0x02, 0),
+               option(rng, 0x0102, 0x05, 0), option(rng, 0x0109, 0x81, 0), option(rng, 0x0100, 0x07, 0),
+               option(rng, 0x0103, 0x01, 0), option(rng, 0x0105, 0x00, 0)]
     case.load_template(0x40, template_rows(options))
     case.load_formats([Format(0x0102, 0x03, 1), Format(0x0103, 0x01, 1), Format(0x0104, 0x01, 1),
                        Format(0x0108, 0x01, 1)])
     for number in range(40):
         result = case.add("fp", "", Outer(6, inner_length=64, zero_checksum=number % 4 == 3), 0x40, 0xF)
-        assert result.area.words == OPT_WORDS and len(result.frame) == 230
+        assert result.area.words == OPT_WORDS and len(result.frame) == 198
     case.read_counters()
     case.notes += [
         "figures",
-        "  MAC beats: 320, 8 per frame. full_option_cycles = 8 per frame (goal: at most 8).",
+        "  MAC beats: 280, 7 per frame. The core side writes one beat per core cycle, so",
+        "  full_option_cycles = 7 per frame (goal: at most 8).",
     ]
     return case
 
@@ -580,7 +608,7 @@ def tables():
         for source in ("fp", "xp"):
             template = 9 if source == "fp" and number >= switch else 7
             outer = sized_outer(rng, 3 * BEAT_BYTES + 1, rng.choice((4, 6)), rng.choice((0, 1)), rng.random() < 0.3)
-            mask = rng.getrandbits(4)
+            mask = fitting_mask(case, template)
             for index, masks in edge_masks.items():
                 if number in (index - 1, index):
                     template = 7
@@ -633,7 +661,9 @@ def random_case(name, seed, random_formats):
     summary = [
         "Random templates, metadata, offsets and frame lengths (1 beat and up), IPv4 and IPv6,",
         "0 to 2 VLAN tags, IPv4 options, UDP checksum 0 in some frames, random bits in the",
-        "ignored descriptor fields and unused metadata values, about 8% inconsistent frames.",
+        "ignored descriptor fields and unused metadata values. Each frame is drawn inconsistent",
+        "with a probability of 8%%, and four frames have an area above OPT_WORDS (%d) from a" % OPT_WORDS,
+        "14-word template. Every other frame has its mask drawn until the area fits.",
     ]
     if random_formats:
         summary.append("Random formats, including length 0 and critical types.")
@@ -653,14 +683,16 @@ def random_case(name, seed, random_formats):
         for k in range(4):
             case.read(REG_FORMAT[k])
 
-    # templates, with two bad ones
-    indices = rng.sample(range(256), 14)
+    # templates, with two bad ones and a 14-word one that overflows the area with all four formats
+    indices = rng.sample(range(256), 15)
     good = indices[:12]
     for index in good:
         case.load_template(index, template_rows(random_template(rng, classes)))
     case.load_template(indices[12], template_rows([option(rng, 0x0100, k, 0) for k in range(8)],
                                                   count=rng.randint(9, 15)))
     case.load_template(indices[13], template_rows([option(rng, 0x0100, 1, 9), option(rng, 0x0100, 2, 8)]))
+    wide = indices[14]
+    case.load_template(wide, template_rows([option(rng, 0x0100, 1, 6), option(rng, 0x0101, 0x80, 6)]))
 
     kinds = ["version5", "version_swap", "offset", "ihl4", "geneve", "ip_overflow", "udp_overflow",
              "short_one", "short_by_one", "template"]
@@ -679,24 +711,34 @@ def random_case(name, seed, random_formats):
                           zero_checksum=rng.random() < 0.3,
                           geneve_flags=rng.choice((0, 0, 0, 0, 0x40, 0x80)))
             template = rng.choice(good)
+            kind = rng.choice(kinds) if rng.random() < 0.08 else ""
+            if number % 25 == 12 and source == ("fp", "xp")[number // 25 % 2]:
+                kind = "area"
             tweak = None
             edit = None
-            label = ""
-            if rng.random() < 0.08:
-                kind = rng.choice(kinds)
-                label = "bad: " + kind
-                if kind in ("version5", "version_swap", "offset"):
-                    edit = kind
-                elif kind == "template":
-                    template = rng.choice(indices[12:])
-                else:
-                    tweak = kind
-            mask = rng.getrandbits(4)
-            if tweak in ("ip_overflow", "udp_overflow"):
-                mask |= 1
+            if kind in ("version5", "version_swap", "offset"):
+                edit = kind
+            elif kind == "template":
+                template = rng.choice(indices[12:14])
+            elif kind == "area":
+                template = wide
+            elif kind:
+                tweak = kind
+
+            # every other frame keeps its area within OPT_WORDS
+            if kind == "area":
+                mask = 0xF
+            elif kind == "template":
+                mask = rng.getrandbits(4)
+            else:
+                mask = fitting_mask(case, template, tweak in ("ip_overflow", "udp_overflow"))
+
+            label = "bad: " + kind if kind else ""
             ignored = rng.getrandbits(128)
             result = case.add(source, label, outer, template, mask, tweak, edit, ignored)
-            assert result.inconsistent == bool(label), (label, result.errors)
+            assert result.inconsistent == bool(kind), (label, result.errors)
+            if kind == "area":
+                assert result.area.words > OPT_WORDS and result.area.template_words <= 16, label
     case.read_counters()
     return case
 

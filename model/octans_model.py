@@ -1,6 +1,6 @@
 # Octans-ENCAP reference model: option area, header edits, inconsistencies, registers and counters
 
-OPT_WORDS = 24
+OPT_WORDS = 16
 TEMPLATE_BYTES = 64
 TEMPLATE_WORDS = 16
 

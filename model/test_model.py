@@ -232,7 +232,7 @@ class Frames(unittest.TestCase):
         self.assertEqual(result.frame, frame)
 
     def test_full_area(self):
-        options = [(0x0100 + k, 0x01, bytes([k]) * 12) for k in range(4)]
+        options = [(0x0100 + k, 0x01, bytes([k]) * 4) for k in range(4)]
         descriptor = Descriptor(0, 70, 14, 6, 0xF, (1, 2, 3, 4))
         frame = ipv6_frame()
         result = process_frame(frame, descriptor, Template(template_rows(options)), DEFAULTS)
@@ -273,10 +273,22 @@ class Inconsistent(unittest.TestCase):
         self.assertEqual(self.classes(ipv4_frame(), self.descriptor(), nine), [4])
         long_template = Template(template_rows([(0x0100, 1, bytes(64))]))
         self.assertEqual(self.classes(ipv4_frame(), self.descriptor(meta_mask=0), long_template), [4])
-        # with OPT_WORDS = 24 an area above it needs a template above 16 words
+        # a template above 16 words and an area above OPT_WORDS
         wide = Template(template_rows([(0x0100, 1, bytes(60)), (0x0100, 2, bytes(4))]))
         result = process_frame(ipv4_frame(), self.descriptor(meta_mask=0xF), wide, DEFAULTS)
         self.assertEqual(len(result.area.errors), 2)
+
+        # the area alone: a 12-word template and four 2-word metadata options
+        twelve = Template(template_rows([(0x0100, 1, bytes(20)), (0x0100, 2, bytes(20))]))
+        result = process_frame(ipv4_frame(), self.descriptor(meta_mask=0xF), twelve, DEFAULTS)
+        self.assertEqual(result.area.words, OPT_WORDS + 4)
+        self.assertEqual(result.errors, [(4, "option area above OPT_WORDS")])
+        result = process_frame(ipv4_frame(), self.descriptor(meta_mask=0x7), twelve, DEFAULTS)
+        self.assertEqual(result.area.words, OPT_WORDS + 2)
+        self.assertTrue(result.inconsistent)
+        result = process_frame(ipv4_frame(), self.descriptor(meta_mask=0x3), twelve, DEFAULTS)
+        self.assertEqual(result.area.words, OPT_WORDS)
+        self.assertFalse(result.inconsistent)
 
     def test_length_overflow(self):
         frame = bytearray(ipv4_frame())
