@@ -5,7 +5,7 @@
 // formats, the commit request and counter request as seen by the core, and the acknowledges,
 // counter value and core reset state as seen by cfg.
 module octans_control #(
-  parameter int OPT_WORDS = 24
+  parameter int OPT_WORDS = 16
 ) (
   input  logic         cfg_clk,
   input  logic         cfg_rst_n_logic,

@@ -4,11 +4,9 @@
 module octans_egress (
   input  logic         core_clk,
   input  logic         core_rst_n_logic,
-  input  logic         core_rst_n_ready,
   input  logic         tx_clk,
   input  logic         tx_rst_n_logic,
   input  logic         tx_rst_n_ready,
-  input  logic         scan_en,
 
   // beats from the inserter
   input  logic         in_valid,
@@ -52,8 +50,9 @@ module octans_egress (
   logic         tx_hold_ack;
   logic         tx_hold_ack_sync;
 
-  // core_rst_n_ready is not used: in_ready also enables the write pointer, which must not see the
-  // asynchronous edge of the reset, and the inserter behind it is reset by core_rst_n_logic.
+  // The write side takes no asynchronously asserted reset: in_ready also enables the write
+  // pointer, which must not see the reset's edge, and the inserter behind it is reset by
+  // core_rst_n_logic.
 
   octans_egress_write u_write (
     .clk                    (core_clk),
@@ -82,7 +81,6 @@ module octans_egress (
     .clk                     (tx_clk),
     .rst_n                   (tx_rst_n_logic),
     .rst_n_ready             (tx_rst_n_ready),
-    .scan_en                 (scan_en),
     .write_pointer_gray_sync (write_pointer_gray_sync),
     .tx_hold_ack_sync        (tx_hold_ack_sync),
     .read_pointer_gray       (read_pointer_gray),

@@ -8,7 +8,6 @@ module octans_egress_read (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         rst_n_ready,
-  input  logic         scan_en,
 
   // pointers and handshake with the core side
   input  logic [6:0]   write_pointer_gray_sync,
@@ -52,11 +51,9 @@ module octans_egress_read (
   logic [1:0]   queue_tail;
   logic [2:0]   queue_count;
   logic [3:0]   queue_enable;
-  logic [3:0]   queue_clk;
   logic         pop;
 
   logic         out_valid;
-  logic         out_clk;
   logic [7:0]   head_status;
   logic [31:0]  head_keep;
 
@@ -135,19 +132,14 @@ module octans_egress_read (
   for (genvar k = 0; k < 4; k++) begin : g_queue
     assign queue_enable[k] = stage2_valid && queue_tail == 2'(k);
 
-    octans_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (queue_enable[k]),
-      .scan_en   (scan_en),
-      .gated_clk (queue_clk[k])
-    );
-
     logic [255:0] entry_data;
     logic [7:0]   entry_status;
 
-    always_ff @(posedge queue_clk[k]) begin
-      entry_data   <= read_data;
-      entry_status <= stage2_status;
+    always_ff @(posedge clk) begin
+      if (queue_enable[k]) begin
+        entry_data   <= read_data;
+        entry_status <= stage2_status;
+      end
     end
 
     assign queue_data[k]   = entry_data;
@@ -181,15 +173,10 @@ module octans_egress_read (
     end
   end
 
-  octans_clock_gate u_out_gate (
-    .clk       (clk),
-    .enable    (pop),
-    .scan_en   (scan_en),
-    .gated_clk (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    tx_axis_tdata <= queue_data[queue_head];
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      tx_axis_tdata <= queue_data[queue_head];
+    end
   end
 
   always_ff @(posedge clk) begin

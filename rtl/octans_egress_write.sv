@@ -59,6 +59,7 @@ module octans_egress_write (
   logic        stopping_next;
   logic        tx_hold_ack_next;
   logic        space_next;
+  logic [7:0]  status_entry;
 
   // beat decisions
   assign beat       = in_valid && in_ready;
@@ -91,14 +92,20 @@ module octans_egress_write (
   end
 
   // status array
-  always_ff @(posedge clk) begin
-    if (write) begin
-      if (abort) begin
-        status[write_pointer[5:0]*8 +: 8] <= {1'b1, 1'b1, 6'd32};
-      end else begin
-        status[write_pointer[5:0]*8 +: 8] <= {in_user, in_last, in_bytes};
+  // Each entry is decoded on its own. A variable part-select write becomes a masked shift with a
+  // negative offset in the Yosys netlist, which Verilator simulates wrongly.
+  assign status_entry = abort ? {1'b1, 1'b1, 6'd32} : {in_user, in_last, in_bytes};
+
+  for (genvar k = 0; k < 64; k++) begin : g_status
+    logic [7:0] entry;
+
+    always_ff @(posedge clk) begin
+      if (write && write_address == 6'(k)) begin
+        entry <= status_entry;
       end
     end
+
+    assign status[k*8 +: 8] = entry;
   end
 
   // frame state

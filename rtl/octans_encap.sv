@@ -1,6 +1,6 @@
 // Octans-ENCAP top: clock roots, reset synchronizers and the six units
 module octans_encap #(
-  parameter int OPT_WORDS = 24
+  parameter int OPT_WORDS = 16
 ) (
   // clocks and resets
   input  logic         core_clk,
@@ -330,11 +330,9 @@ module octans_encap #(
   octans_egress u_egress (
     .core_clk         (core_clock),
     .core_rst_n_logic (core_rst_n_logic),
-    .core_rst_n_ready (core_rst_n_ready),
     .tx_clk           (tx_clock),
     .tx_rst_n_logic   (tx_rst_n_logic),
     .tx_rst_n_ready   (tx_rst_n_ready),
-    .scan_en          (scan_en),
     .in_valid         (out_valid),
     .in_ready         (out_ready),
     .in_data          (out_data),

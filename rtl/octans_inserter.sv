@@ -4,7 +4,7 @@
 // the head bytes in place, the option area rotated to the option offset and the tail rotated by the
 // area length (stage 1), and the edited header fields are patched in two stages later.
 module octans_inserter #(
-  parameter int OPT_WORDS = 24
+  parameter int OPT_WORDS = 16
 ) (
   input  logic                    clk,
   input  logic                    rst_n,

@@ -3,7 +3,7 @@
 // register keeps the rotated chunk before it for the lanes below the option lane. Each output lane
 // then takes the head byte in place, the area byte, or the tail byte rotated by the area length.
 module octans_inserter_shifter #(
-  parameter int OPT_WORDS = 24
+  parameter int OPT_WORDS = 16
 ) (
   input  logic                    clk,
   input  logic                    scan_en,

@@ -5,7 +5,7 @@
 // three descriptors sit between acceptance and the inserter, which the pack stage and the two
 // queue entries can always hold.
 module octans_merge #(
-  parameter int OPT_WORDS = 24
+  parameter int OPT_WORDS = 16
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

@@ -1,6 +1,6 @@
 // Merge pack stage: word multiplexers that build the option area in sending order
 module octans_merge_pack #(
-  parameter int OPT_WORDS = 24
+  parameter int OPT_WORDS = 16
 ) (
   input  logic [OPT_WORDS-1:0][4:0]  source,
   input  logic [15:0][31:0]          template_word,

@@ -4,7 +4,7 @@
 // area word w of template option k is template word w - shift(k), where shift(k) is its area
 // position less its template word start.
 module octans_merge_select #(
-  parameter int OPT_WORDS = 24
+  parameter int OPT_WORDS = 16
 ) (
   input  logic [7:0][4:0]           template_position,
   input  logic [7:0][4:0]           template_end,
