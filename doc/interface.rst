@@ -57,6 +57,12 @@ Ports
      - cfg_clk
      - AXI4-Lite slave, 12-bit address, 32-bit data
 
+With ``test_mode`` high, ``scan_clk`` clocks all three domains in place of ``core_clk``,
+``cfg_clk`` and ``tx_clk``, and the three reset inputs are held inactive inside the block, so
+that scan shift is not disturbed. With ``scan_en`` low in that mode the registers still work as in
+functional operation, so an AXI4-Lite read of ``ID`` completes on ``scan_clk`` even while
+``cfg_rst_n`` is low.
+
 Resets are active low and asserted asynchronously. Each reset is shared with the peer on its
 interface: the north sources reset with ``core_rst_n``, the MAC with ``tx_rst_n`` and the AXI4-Lite
 master with ``cfg_rst_n``.
