@@ -1,0 +1,53 @@
+# Verification targets, included by the Makefile
+
+SIGNOFF_CONFIG := signoff/octans_encap.toml
+SIGNOFF_BUILD := build/signoff
+
+.PHONY: test ci model model-test cases-current bench bench-mutants reset-fanout four-state \
+        flow-ci-checks bench-assertions
+
+# The project's test command: what CI runs on every landing
+test: model-test cases-current reset-fanout four-state bench-assertions bench-mutants flow-ci-checks
+
+ci: test
+
+model-test:
+	python3 model/test_model.py
+
+# The committed cases must be what the generator writes
+cases-current:
+	rm -rf build/cases && mkdir -p build/cases
+	python3 model/gen_cases.py build/cases
+	diff -r -x README.rst -x reset_fanout_bad -x floorplan_bad tests/cases build/cases
+
+model:
+	python3 model/gen_cases.py tests/cases
+
+reset-fanout:
+	python3 scripts/check_reset_fanout.py design.json
+	! python3 scripts/check_reset_fanout.py tests/cases/reset_fanout_bad/design.json > build/reset_fanout_bad.log 2>&1
+	grep -q "reaches flop" build/reset_fanout_bad.log
+	@echo "reset fan-out check failed on its bad input, as it must"
+
+four-state:
+	sh scripts/four_state.sh
+
+# The RTL's assertions over every bench run, then over a copy with a planted latency fault
+bench-assertions:
+	sh scripts/bench_assertions.sh
+	rm -rf build/assertion_bad && mkdir -p build/assertion_bad/copy
+	cp -r rtl tb tests design.json build/assertion_bad/copy/
+	cd build/assertion_bad/copy && patch -s -p1 < ../../../tests/cases/assertion_bad/late_push.patch
+	! sh scripts/bench_assertions.sh build/assertion_bad/copy > build/assertion_bad/result.log 2>&1
+	grep -q "Assertion failed" build/assertion_bad/result.log
+	@echo "bench assertions failed on the planted latency fault, as they must"
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_BUILD)/bench
+
+bench-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_BUILD)/bench_mutants
+
+# Flow through global placement, its checks, and the constraints before routing
+flow-ci-checks: ci-flow check-floorplan-bad
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/global_place.odb
