@@ -336,6 +336,18 @@ def directed():
         count = 9 if index == 9 else None
         case.load_template(index, template_rows(options, count=count))
 
+    # Unsorted templates in which option 0 ranks after one large option, at index 1, 3, 4 or 6. Their
+    # payloads come from a generator of their own, so that the other frames keep their draws.
+    unsorted_rng = random.Random(0x0C7A0101)
+    unsorted = {
+        17: [(0x0100, 0x40, 0), (0x0100, 0x41, 0), (0x0100, 0x42, 0), (0x0100, 0x10, 7), (0x0100, 0x43, 1)],
+        18: [(0x0100, 0x40, 0), (0x0100, 0x10, 8), (0x0100, 0x41, 1), (0x0100, 0x11, 2)],
+        19: [(0x0100, 0x40 + k, 0) for k in range(6)] + [(0x0100, 0x10, 7), (0x0100, 0x11, 0)],
+        20: [(0x0100, 0x40, 0), (0x0100, 0x41, 0), (0x0100, 0x42, 0), (0x0100, 0x43, 0), (0x0100, 0x10, 9)],
+    }
+    for index, keys in unsorted.items():
+        case.load_template(index, template_rows([option(unsorted_rng, *key) for key in keys]))
+
     # commits that must fail, then a row staged and read back
     case.write(REG_TABLE_ADDR, 0x600)
     case.write(REG_TABLE_COMMIT, 1)
@@ -420,6 +432,10 @@ def directed():
     add("bad: frame one byte shorter than opt_offset", Outer(6), 1, 0x1, "short_by_one")
     add("after errors: clean IPv4 frame", Outer(4), 1, 0x1)
     add("after errors: clean IPv6 frame", Outer(6), 7, 0xF)
+    add("rank: option 0 after an 8-word option 3", Outer(4), 17, 0x1)
+    add("rank: option 0 after a 9-word option 1", Outer(6), 18, 0x0)
+    add("rank: option 0 after an 8-word option 6", Outer(4), 19, 0x0)
+    add("rank: option 0 after a 10-word option 4, critical metadata last", Outer(6), 20, 0x8)
 
     for number, (label, outer, template, mask, tweak, edit) in enumerate(entries):
         result = case.add(("fp", "xp")[number % 2], label, outer, template, mask, tweak, edit)
@@ -657,6 +673,25 @@ def random_template(rng, classes):
             for (option_class, option_type), length in zip(keys, lengths)]
 
 
+# Header shapes whose UDP length sits in the last output beat when the inner frame and the area
+# together are at most the given number of bytes: (IP version, tags, IHL, bytes)
+SHORT_SHAPES = [(4, 0, 5, 14), (4, 1, 5, 10), (4, 2, 5, 6), (4, 0, 12, 18), (4, 0, 15, 6), (6, 2, 5, 18)]
+
+
+def short_frame(case, source, template):
+    # A frame that ends in the beat holding its UDP length, so that the edited length is still in
+    # the last stage of the inserter when the next frame starts behind it
+    rng = case.rng
+    ip_version, vlan_tags, ihl, room = rng.choice(SHORT_SHAPES)
+    masks = [mask for mask in range(16) if 4 * area_words(case, template, mask) <= room]
+    mask = rng.choice(masks)
+    inner = rng.randint(0, room - 4 * area_words(case, template, mask))
+    outer = Outer(ip_version, vlan_tags=vlan_tags, ihl=ihl, inner_length=inner, zero_checksum=rng.random() < 0.2)
+    result = case.add(source, "short: UDP length in the last beat", outer, template, mask)
+    opt_offset = 14 + 4 * vlan_tags + (4 * ihl if ip_version == 4 else 40) + 16
+    assert not result.inconsistent and (opt_offset - 12) // BEAT_BYTES == (len(result.frame) - 1) // BEAT_BYTES
+
+
 def random_case(name, seed, random_formats):
     summary = [
         "Random templates, metadata, offsets and frame lengths (1 beat and up), IPv4 and IPv6,",
@@ -664,6 +699,8 @@ def random_case(name, seed, random_formats):
         "ignored descriptor fields and unused metadata values. Each frame is drawn inconsistent",
         "with a probability of 8%%, and four frames have an area above OPT_WORDS (%d) from a" % OPT_WORDS,
         "14-word template. Every other frame has its mask drawn until the area fits.",
+        "Every fourth index also has a short frame from each source whose UDP length is in its",
+        "last output beat, with a 1-word template.",
     ]
     if random_formats:
         summary.append("Random formats, including length 0 and critical types.")
@@ -694,9 +731,21 @@ def random_case(name, seed, random_formats):
     wide = indices[14]
     case.load_template(wide, template_rows([option(rng, 0x0100, 1, 6), option(rng, 0x0101, 0x80, 6)]))
 
+    # Short frames come from their own generator, so that the other frames keep their draws
+    short_rng = random.Random(seed ^ 0x5407)
+    short_template = short_rng.choice([index for index in range(256) if index not in indices])
+    case.load_template(short_template, template_rows([option(short_rng, short_rng.choice(classes),
+                                                             short_rng.choice((0, 3, 0x10, 0x80)), 0)]))
+    saved_rng = case.rng
+
     kinds = ["version5", "version_swap", "offset", "ihl4", "geneve", "ip_overflow", "udp_overflow",
              "short_one", "short_by_one", "template"]
     for number in range(100):
+        if number % 4 == 1:
+            for source in ("fp", "xp"):
+                case.rng = short_rng
+                short_frame(case, source, short_template)
+                case.rng = saved_rng
         for source in ("fp", "xp"):
             ip_version = rng.choice((4, 6))
             ihl = rng.choice((5, 5, 5, 6, 8, 15)) if ip_version == 4 else 5
