@@ -7,6 +7,7 @@ SHELL := /bin/bash
 FLOW_BLOCK ?= octans_encap
 FLOW_BUILD ?= build/flow
 FLOW_THREADS ?= 8
+OPT_WORDS ?= 16
 OPENROAD ?= openroad
 YOSYS ?= yosys
 
@@ -17,7 +18,7 @@ else
 FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
 endif
 
-export FLOW_BLOCK FLOW_BUILD FLOW_THREADS FLOW_RTL
+export FLOW_BLOCK FLOW_BUILD FLOW_THREADS FLOW_RTL OPT_WORDS
 
 BLOCK_DIR := flow/$(FLOW_BLOCK)
 STAMPS := $(FLOW_BUILD)/stamps
@@ -26,9 +27,9 @@ RUN_OPENROAD = $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS)
 
 SETTINGS := flow/lib/platform.tcl $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/clock.tcl
 SDC_FILES := $(wildcard flow/$(FLOW_BLOCK).*.sdc)
-SESSION := flow/lib/common.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_THREADS)
+SESSION := flow/lib/common.tcl $(SETTINGS) $(BLOCK_DIR)/repair.sdc $(SDC_FILES) $(FLOW_THREADS)
 
-.PHONY: all synth floorplan global_place place ci-flow check-floorplan check-floorplan-bad early clean-flow FORCE
+.PHONY: all synth floorplan global_place place ci-flow check-floorplan check-floorplan-bad early picture clean-flow FORCE
 
 all: place
 
@@ -42,7 +43,7 @@ global_place: $(FLOW_BUILD)/global_place.odb
 place: $(FLOW_BUILD)/place.odb
 
 $(STAMPS)/synth.hash: FORCE
-	@$(STAMP) $@ $(FLOW_RTL) flow/lib/synth.tcl flow/lib/abc_delay.script $(SETTINGS)
+	@$(STAMP) $@ $(FLOW_RTL) flow/lib/synth.tcl flow/lib/abc_delay.script $(SETTINGS) OPT_WORDS=$(OPT_WORDS)
 
 $(FLOW_BUILD)/synth.v: $(STAMPS)/synth.hash
 	@mkdir -p $(FLOW_BUILD)/logs
@@ -76,6 +77,7 @@ $(FLOW_BUILD)/place.odb: $(STAMPS)/place.hash
 
 # Through global placement; fails on an unconstrained endpoint, a constraint that matches nothing,
 # an illegal macro or an unconnected supply, then holds the placement to the floorplan and scan targets
+# and runs the early sign-off checks on it
 ci-flow: $(FLOW_BUILD)/global_place.odb
 	@for sdc in $(SDC_FILES); do \
 	  echo "flow checks with $$sdc"; \
@@ -85,6 +87,7 @@ ci-flow: $(FLOW_BUILD)/global_place.odb
 	done
 	CHECK_DB=$(FLOW_BUILD)/global_place.odb $(RUN_OPENROAD) scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(FLOW_BUILD)/logs/check_floorplan.log | grep -E '^(FAIL|PASS|floorplan)'
+	signoff run signoff/$(FLOW_BLOCK).toml --early $(FLOW_BUILD)/global_place.odb
 
 check-floorplan: $(FLOW_BUILD)/place.odb
 	CHECK_DB=$< $(RUN_OPENROAD) scripts/check_floorplan.tcl 2>&1 \
@@ -106,11 +109,24 @@ check-floorplan-bad:
 early: $(FLOW_BUILD)/global_place.odb
 	signoff run signoff/$(FLOW_BLOCK).toml --early $<
 
+# Layout picture of the placed design for the run records
+PICTURE_STAGE ?= place
+picture: $(FLOW_BUILD)/$(PICTURE_STAGE).odb
+	PICTURE_STAGE=$(PICTURE_STAGE) PICTURE_BOXES=$(FLOW_BUILD)/reports/$(PICTURE_STAGE)_boxes.txt \
+	  $(RUN_OPENROAD) flow/lib/layout_picture.tcl > $(FLOW_BUILD)/logs/picture.log 2>&1
+	klayout -zz -r flow/lib/layout_picture.py -rd boxes=$(FLOW_BUILD)/reports/$(PICTURE_STAGE)_boxes.txt \
+	  -rd image=runs/$(FLOW_BLOCK)_placed.png
+
 clean-flow:
 	rm -rf $(FLOW_BUILD)/stamps $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs
 
 # ---------------------------------------------------------------------------
 # Verification: test, model and bench targets
 # ---------------------------------------------------------------------------
+
+include verify.mk
+
+# Stages after placement, from build/flow/place.odb
+-include flow/back.mk
 
 FORCE:

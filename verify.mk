@@ -48,6 +48,6 @@ bench:
 bench-mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_BUILD)/bench_mutants
 
-# Flow through global placement, its checks, and the constraints before routing
+# Flow through global placement, its checks, the floorplan check and the constraints before
+# routing (ci-flow), and the floorplan check on its bad input
 flow-ci-checks: ci-flow check-floorplan-bad
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/global_place.odb

@@ -31,6 +31,8 @@ Running it
      - shows that the floorplan check fails on ``tests/cases/floorplan_bad``
    * - ``make early``
      - ``signoff run --early`` on the globally placed database
+   * - ``make picture``
+     - ``runs/octans_encap_placed.png`` from the placed database
 
 A stage reruns when the content of its inputs changes: scripts, settings, constraints, the RTL, or
 the database or netlist of the stage before. ``flow/lib/stamp.sh`` keeps a hash of them in
@@ -49,14 +51,24 @@ interface:
    scan_out are bounded by the 2 ns scan budget with ``set_max_delay``, since scan_clk does not
    run in this mode.
 ``flow/octans_encap.shift.sdc``
-   scan_clk alone, test_mode and scan_en held at 1. Every data port is timed against scan_clk at
-   the 2 ns scan budget in this mode, so no endpoint is left unconstrained.
+   scan_clk alone, test_mode and scan_en held at 1, and the scan ports at the 2 ns scan budget.
+   The functional ports have no budget in shift. Inputs take scan_clk at the port and every
+   functional port is bounded by one scan_clk period with ``set_max_delay``, so that no endpoint is
+   left unconstrained.
 
-The flow itself reads ``flow/octans_encap.flow.sdc``. It sources the functional file with the test
-controls left free and adds scan_clk with the scan port delays, so placement and repair see the
-functional paths and the shift paths in one session. scan_clk and the functional clocks meet only
-behind the three clock multiplexers, which is the one place where a physically exclusive clock
-group is used.
+The flow times the two modes side by side, each in a scene of its own at the slow corner
+(``read_flow_sdc`` in ``flow/lib/common.tcl``). The functional scene reads the functional file as
+it is, so scan_en is 0 there and the functional clocks never time a shift path (a scan input, a
+lockup latch). Shift paths are timed only against scan_clk, in the shift scene. That scene reads
+``flow/octans_encap.shift_flow.sdc``, which is the shift file with scan_en left free and timed
+against scan_clk. We leave it free because OpenSTA passes no clock edge through an ICG whose test
+enable is held at 1, so with scan_en at 1 the registers behind the clock gates would be untimed
+in shift and get no repair. Repair (``repair_design``, ``repair_timing``) then works on both scenes
+at once. Every mode file is read before the first scene is defined, since a scene defined between
+two reads took the later file into its own mode. ``flow/octans_encap/repair.sdc`` adds a fanout
+limit of 32 to both scenes for repair only (see below). Note that the scenes leave out the 5 fF
+``set_load`` on the output ports, so output-port paths read up to a few tens of picoseconds better
+than in a session with one mode's SDC alone.
 
 core_clk and cfg_clk are synchronous and are timed both ways without exceptions. tx_clk is
 asynchronous to both, and each crossing is bounded by ``set_max_delay -ignore_clock_latency`` at
@@ -68,7 +80,8 @@ bound of one period of its own clock. Port delays count from the mean clock arri
 Synthesis
 ---------
 
-Synthesis reads the RTL with ``read_slang`` and keeps each unit under the top apart through mapping,
+Synthesis reads the RTL with ``read_slang`` at ``OPT_WORDS = 16`` (``OPT_WORDS=N`` on make's command
+line overrides it; the choice is in ``runs/opt-words.rst``) and keeps each unit under the top apart through mapping,
 so that every cell in the flat netlist carries its unit's prefix (``u_merge.`` and so on). The
 cells-by-unit report is taken from those prefixes after flattening. Flops are mapped to RVT
 ``DFFHQNx1``. Flops without a scan twin (``DFFHQx4``, the negative-edge and latch cells), the
@@ -105,13 +118,36 @@ them. Regions are laid out west to east, and each region's width comes from its 
 
 Macros are found by master and hierarchical name, placed on the site grid in x and on the M4 track
 grid in y, and fixed. Each has a hard keep-out of 2.16 um, and the channels take cells at half
-density, so that the registers beside the macro pins fit there. North and south pins alternate
+density during global placement, so that the registers beside the macro pins fit there. North and south pins alternate
 between M5 and M7, west pins between M4 and M6.
 
 The power grid has rails on M1 and M2 and a mesh of 0.8 um straps at a 5.4 um pitch on M8 and M9.
 The rails and the macros' M4 pins reach M9 through stacked vias. The M8 straps are in a grid of
 their own, because pdngen otherwise looks for a connection from every row to M8, which runs
 parallel to the rails. Signals route on M1 to M7, and clock wires are estimated on M5.
+
+Placement
+---------
+
+Global placement (``flow/lib/global_place.tcl``) is wirelength-driven at a target density of 0.60.
+Its timing-driven mode spent most of its 20 minutes in two rounds of repair_design and did not
+give a better placed result (see ``runs/ci-flow.rst``), so timing is left to the placement stage.
+Once global placement has spread the cells, the channel blockages are made soft. The legalizer
+takes every blockage that is not soft as full, and with half-density channels it would have to
+move some 4,600 cells out from between the SRAMs, most of them further than its displacement limit
+allows, which stalled it for over half an hour.
+
+The placement stage (``flow/lib/place.tcl``) runs repair_design, legalizes, runs repair_timing for
+setup over every failing endpoint, and legalizes again. Both work on the functional and the shift
+scene at once. ``flow/octans_encap/repair.sdc`` adds a fanout limit of 32 for repair only, without
+which repair_design buffers a net such as scan_en (11,486 sinks) as one long chain.
+``build/flow/reports/place_timing.txt`` gives the worst setup and hold slack, the failing endpoints
+and the total negative slack of each path group, then the worst paths. Hold is left to the stages
+after the clock tree.
+
+``make picture`` draws the placed design (``runs/octans_encap_placed.png``) with klayout from a box
+list that ``flow/lib/layout_picture.tcl`` writes. Macros are blue and every unit has its own colour:
+control yellow, merge red, ingress green, inserter violet, egress orange.
 
 Scan
 ----
@@ -128,13 +164,15 @@ clocked like the last flop before it. No chain ends on a synchronizer's first st
 Checks
 ------
 
-``make ci-flow`` reads each SDC in turn on the globally placed database and fails on a warning while the SDC is read (an object that matches nothing), on an
-unconstrained endpoint or a clock problem found by ``check_setup``, on a macro that is not fixed,
+``make ci-flow`` builds the flow through global placement, reads each SDC in turn on the globally
+placed database and fails on a warning while the SDC is read (an object that matches nothing), on
+an unconstrained endpoint or a clock problem found by ``check_setup``, on a macro that is not fixed,
 not ``R0`` or ``MY``, off the manufacturing grid, outside the core or overlapping another, and on a
 supply pin without a net or a supply grid that does not reach the macros. In the shift SDC the
 unconstrained-endpoint check is left out, because OpenSTA passes no edge through a clock gate whose
-test enable is held at 1, so the gated registers look unclocked there. The flow SDC, with scan_en
-free, times them.
+test enable is held at 1, so the gated registers look unclocked there. The flow's shift file, with
+scan_en free, times them and is checked in full. It then runs the floorplan check below and
+``signoff run --early`` on the same database.
 
 ``scripts/check_floorplan.tcl`` holds a placed database to the floorplan and scan targets:
 utilization between 44% and 52% of the placeable area, a keep-out of at least 2 um around every
@@ -142,12 +180,12 @@ macro, at least 14 um between macros that do not abut (macros under 0.1 um apart
 because the stacked regfiles keep their pins on the M4 tracks), aspect ratio of at least 3, pins on their
 edge and layers, tx pins over at least 30 um, macro orientation, signal layers M1 to M7 and supply
 wires only on M1, M2, M8 and M9, and 16 chains within 10% of each other that change domain only at a
-lockup latch.
+lockup latch. Chains are traced through the buffers and inverters that repair puts on their nets.
 
 Not yet in the flow
 -------------------
 
-Clock tree synthesis, routing, hold repair and the hand-off views are the next stages. Detailed
-placement has not yet finished on a full-size design (it ran for over 30 minutes and was stopped).
-The flow SDC still times scan-in paths with the functional clocks, because scan_en is free there.
-``flow/octans_encap/clock.tcl`` holds the clock settings that they will use.
+Clock tree synthesis, hold repair, routing and the hand-off views are the stages after placement,
+and start from ``build/flow/place.odb``. A stage that times the design should call
+``read_flow_sdc``, which sets up both scenes. ``flow/octans_encap/clock.tcl`` holds the clock
+settings that they will use.

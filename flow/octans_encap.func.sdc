@@ -14,13 +14,10 @@ set_clock_uncertainty -setup 38.4 [get_clocks tx_clk]
 
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# The flow's own constraints leave the test controls free and add scan_clk, so that repair sees shift paths too
-if {![info exists ::octans_flow_sdc]} {
-  # Functional mode: the clock multiplexers select the functional clocks
-  set_case_analysis 0 [get_ports test_mode]
-  # Functional mode: every scan flop takes its data input
-  set_case_analysis 0 [get_ports scan_en]
-}
+# Functional mode: the clock multiplexers select the functional clocks
+set_case_analysis 0 [get_ports test_mode]
+# Functional mode: every scan flop takes its data input, so shift paths are timed only in shift mode against scan_clk
+set_case_analysis 0 [get_ports scan_en]
 
 # Boundary drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -64,20 +61,18 @@ set_input_delay {*}$cfg_outside -min 0 $axil_inputs
 set_output_delay {*}$cfg_outside -max 1030 $axil_outputs
 set_output_delay {*}$cfg_outside -min 0 $axil_outputs
 
-# Scan ports; the flow's own constraints time them against scan_clk instead
-if {![info exists ::octans_flow_sdc]} {
-  # scan_in is used only in shift, where it is timed against scan_clk; here it takes core_clk so that its paths are timed, with the scan budget as their bound
-  set_input_delay {*}$core_outside -max 0 [get_ports scan_in*]
-  set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-  # scan_in keeps the scan budget as its bound in this mode, in place of a core_clk relation that it does not have
-  set_max_delay -ignore_clock_latency 2000 -from [get_ports scan_in*]
-  # No hold relation without scan_clk
-  set_false_path -hold -from [get_ports scan_in*]
-  # scan_out is read only in shift, where it is timed against scan_clk; here it keeps the scan budget as a bound
-  set_max_delay -ignore_clock_latency 2000 -to [get_ports scan_out*]
-  # No hold relation without scan_clk
-  set_false_path -hold -to [get_ports scan_out*]
-}
+# Scan ports
+# scan_in is used only in shift, where it is timed against scan_clk; here it takes core_clk so that its paths are timed, with the scan budget as their bound
+set_input_delay {*}$core_outside -max 0 [get_ports scan_in*]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+# scan_in keeps the scan budget as its bound in this mode, in place of a core_clk relation that it does not have
+set_max_delay -ignore_clock_latency 2000 -from [get_ports scan_in*]
+# No hold relation without scan_clk
+set_false_path -hold -from [get_ports scan_in*]
+# scan_out is read only in shift, where it is timed against scan_clk; here it keeps the scan budget as a bound
+set_max_delay -ignore_clock_latency 2000 -to [get_ports scan_out*]
+# No hold relation without scan_clk
+set_false_path -hold -to [get_ports scan_out*]
 
 # Resets
 # core_rst_n is asserted asynchronously and released through u_core_reset, so its only bound is to reach every register it clears within one core_clk period

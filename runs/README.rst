@@ -3,8 +3,10 @@ Runs
 
 Each row is one flow run that decided something. The records beside this file give the cause, the
 fix and the figures before and after. WNS and TNS are at the SS corner with placement parasitics,
-5% OCV and the setup uncertainty, from the flow SDC. Timing through the SRAMs rests on their
-typical-only views with a 10% derate and is an estimate.
+5% OCV and the setup uncertainty, with ideal clocks. Since the real RTL, the flow times the
+functional and shift modes in one scene each; before that, one flow SDC carried both. Timing
+through the SRAMs rests on their typical-only views with a 10% derate and is an estimate. Hold is
+with ideal clocks until the clock tree is built.
 
 .. list-table::
    :header-rows: 1
@@ -27,3 +29,39 @@ typical-only views with a 10% derate and is an estimate.
      - not run
      - not run
      - 5,604 (synthesis), 6,120 (scan)
+   * - `opt-words <opt-words.rst>`_
+     - real RTL at 16, 20 and 24 words
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 9,240 / 9,821 / 10,294 (synthesis, current RTL)
+   * - `ci-flow <ci-flow.rst>`_, timing-driven global placement
+     - real RTL, first round, 16 words
+     - detailed placement
+     - +1.7 (-413.6 before repair_timing)
+     - 0
+     - core_clk -5.8
+     - not run
+     - not run
+     - 19,586 design area, macros included
+   * - `place-real-rtl <place-real-rtl.rst>`_, first round
+     - real RTL, first round, 16 words
+     - detailed placement
+     - +0.6 (-462.7 before repair_timing)
+     - 0
+     - core_clk -5.8
+     - not run
+     - not run
+     - 10,551 cells (50.9% of placeable), 20,055 design area
+   * - `place-real-rtl <place-real-rtl.rst>`_, final
+     - current RTL, 16 words
+     - detailed placement (``build/flow/place.odb``)
+     - +1.3 (-663.0 before repair_timing); cfg_clk +241.3, tx_clk +221.3
+     - 0
+     - core_clk -5.7
+     - not run
+     - not run
+     - 10,081 at scan insertion, 10,768 placed (51.0% of placeable), 20,272 design area

@@ -226,6 +226,23 @@ proc feeds_from_other_domain {inst} {
   return 0
 }
 
+# A net and every net behind the buffers and inverters that it drives, since repair buffers the
+# chain nets that also carry functional loads
+proc through_buffers {net} {
+  set found [list $net]
+  for {set index 0} {$index < [llength $found] && $index < 10000} {incr index} {
+    foreach iterm [[lindex $found $index] getITerms] {
+      if {[$iterm isOutputSignal] || ![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} continue
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ni $found} {
+          lappend found [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
 # Scan: follow each chain from scan_in through SI and QN to scan_out
 set lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -237,15 +254,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set ended 0
   for {set step 0} {$step < 100000} {incr step} {
     set next ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI" || ([[$iterm getMTerm] getName] eq "D" && [string match DLL* [[[$iterm getInst] getMaster] getName]])} {
-        set next $iterm
-        break
+    set reached [through_buffers $net]
+    foreach candidate $reached {
+      foreach iterm [$candidate getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI" || ([[$iterm getMTerm] getName] eq "D" && [string match DLL* [[[$iterm getInst] getMaster] getName]])} {
+          set next $iterm
+          break
+        }
       }
+      if {$next ne ""} break
     }
     if {$next eq ""} {
-      foreach bterm [$net getBTerms] {
-        if {[$bterm getName] eq "scan_out\[$chain\]"} { set ended 1 }
+      foreach candidate $reached {
+        foreach bterm [$candidate getBTerms] {
+          if {[$bterm getName] eq "scan_out\[$chain\]"} { set ended 1 }
+        }
       }
       break
     }

@@ -1,7 +1,7 @@
 # Flow checks for CI on the globally placed design: constraints that match nothing, unconstrained
 # endpoints, illegal macros and unconnected supplies, for the SDC named in CI_SDC. Each failure is printed and the session exits 1.
 source flow/lib/common.tcl
-load_stage global_place
+load_stage global_place 0
 set failures {}
 
 # Constraints, read from CI_SDC: every object named must exist, so any warning while reading fails.
@@ -16,9 +16,6 @@ if {$sdc in $sdc_without_endpoint_check} {
   # registers look unclocked here; the flow's SDC, with scan_en free, times them
   puts "note: no unconstrained-endpoint check with $sdc"
   set checks {check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks}
-} elseif {$sdc eq $flow_sdc} {
-  # The flow's SDC carries both modes, so each register has a functional clock and scan_clk
-  set checks {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
 } else {
   set checks {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
 }

@@ -30,16 +30,28 @@ proc set_estimates {} {
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 }
 
-proc load_stage {name} {
+# Scenes must exist before the estimates are set, or estimate_parasitics fails on the later scenes
+proc load_stage {name {scenes 1}} {
   global build
   read_views
   read_db $build/$name.odb
+  if {$scenes} { read_flow_sdc }
   set_estimates
 }
 
+# One scene for each mode, each from its own constraints, so that functional clocks never time shift paths.
+# Every mode is read before the first scene is defined: a scene defined between two reads took the later
+# file into its own mode.
 proc read_flow_sdc {} {
-  global flow_sdc
-  read_sdc $flow_sdc
+  global flow_modes flow_repair_sdc vt_list macro_libs
+  dict for {mode sdc} $flow_modes {
+    read_sdc -mode $mode $sdc
+    read_sdc -mode $mode $flow_repair_sdc
+  }
+  set libraries [concat [asap7_libs SS $vt_list] $macro_libs]
+  dict for {mode sdc} $flow_modes {
+    define_scene ${mode}_ss -mode $mode -liberty $libraries
+  }
 }
 
 proc save_stage {name} {

@@ -12,6 +12,6 @@ puts "scan flops: $swapped"
 
 source flow/$::env(FLOW_BLOCK)/floorplan.tcl
 
-set_estimates
 read_flow_sdc
+set_estimates
 save_stage floorplan

@@ -2,10 +2,18 @@
 source flow/lib/common.tcl
 source flow/lib/scan.tcl
 load_stage floorplan
-read_flow_sdc
 set_dont_use $dont_use
 
-global_placement -timing_driven -density $place_density
+global_placement -density $place_density {*}$global_place_args
+
+# The legalizer takes every blockage that is not soft as full, so the half-density channels would push their
+# cells out past the macros. Global placement has spread them at the channel density, so from here the channels
+# are soft: the legalizer leaves their cells in place and repair may still put buffers beside the macro pins.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    $blockage setSoft
+  }
+}
 
 lassign [scan_stitch $scan_chains $scan_domains $scan_band_width $build/reports/scan_chains.txt] flops latches
 puts "scan: $flops flops in $scan_chains chains, $latches lockup latches"

@@ -1,6 +1,8 @@
 # Octans-ENCAP block settings
 set design_name octans_encap
-set design_params {OPT_WORDS 24}
+# Largest option area in 32-bit words (16 to 24), chosen at the first synthesis
+set opt_words [expr {[info exists ::env(OPT_WORDS)] ? $::env(OPT_WORDS) : 16}]
+set design_params [list OPT_WORDS $opt_words]
 
 # Macros
 set macro_masters {fakeram_256x128 fakeregfile_64x64}
@@ -25,8 +27,10 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DHL* 
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # Timing
-set flow_sdc flow/octans_encap.flow.sdc
+# The flow times each mode in a scene of its own, at the slow corner
+set flow_modes {func flow/octans_encap.func.sdc shift flow/octans_encap.shift_flow.sdc}
 set mode_sdc {func flow/octans_encap.func.sdc shift flow/octans_encap.shift.sdc}
+set flow_repair_sdc flow/octans_encap/repair.sdc
 set sdc_without_endpoint_check {flow/octans_encap.shift.sdc}
 set signal_layers {M1 M7}
 source flow/octans_encap/clock.tcl
@@ -34,6 +38,8 @@ source flow/octans_encap/clock.tcl
 # Floorplan and placement
 set target_utilization 0.48
 set place_density 0.60
+# Wirelength-driven: the timing-driven mode spent 17 of its 20 minutes in repair_design, which placement repeats
+set global_place_args {}
 
 # Scan: chains run through the domains west to east so that each changes domain at most once
 set scan_chains 16
