@@ -1,0 +1,74 @@
+# Octans-ENCAP
+
+Octans-ENCAP is the Geneve option-TLV encapsulation engine of a 400G SmartNIC, one per 200GbE
+port. It takes frames and their descriptors from the fast path and the exception path, builds an
+option area from a stored template and up to four metadata values, splices it in after the bare
+Geneve header, corrects the Geneve, IP and UDP lengths and checksums in flight, and hands the
+frames to the MAC clock through a two-clock FIFO. The block is ASAP7, with six 256x128 SRAMs and
+four 64x64 two-clock register files, a 1.0625 GHz core clock, and is signed off flat as one level.
+
+![Placed octans_encap: six SRAMs in three pairs at the west, the merge unit, ingress and inserter, and the four FIFO macros at the east](runs/octans_encap_placed.png)
+
+The placed design (run `place-real-rtl`, commit 310e2c2): the template store's three SRAM pairs
+on the west, then the merge unit (red), ingress (green, under the north frame pins) and inserter
+(purple), and the egress FIFO macros at the east with the tx output stage below them.
+
+The design is **not signed off**. The table gives the specification's targets against what has
+been measured so far. Every open item is listed in `signoff/pending` with its figure.
+
+| target (specification) | measured | run, commit |
+|---|---|---|
+| about 50,000 cells, `OPT_WORDS` 16 to 24 nearest it | 71,689 cells at 16 words (76,479 at 20, 80,063 at 24): `OPT_WORDS` = 16, 43% above the plan | `opt-words`, 5aac172 |
+| full-option packet, 64-byte inner frame under IPv6, at most 8 cycles | 7.00 cycles (16-word area, 198 bytes) | bench `full_option`, bbbc713 |
+| MAC line rate 100% under saturation | 100.00% | bench `workload`, bbbc713 |
+| descriptor to option area ready, at most 10 core cycles | 8 cycles, asserted in every bench run | `scripts/bench_assertions.sh`, bbbc713 |
+| shift-state update in one cycle, no bubble between packets | no bubble: 7 cycles per 7-beat packet | bench `full_option`, bbbc713 |
+| setup at SS, 0.63 V, 100 C, 5% OCV | placed, ideal clocks: core_clk +1.3 ps, cfg_clk +241 ps, tx_clk +221 ps | `place-real-rtl`, 310e2c2 |
+| hold at SS, TT and FF | not measured yet (needs the clock trees) | |
+| insertion delay at most 350 ps, skew within 80 ps | trial trees only, not met: core_clk 376 ps and 108 ps at SS | `back-clock-tree` (trial) |
+| hold buffers under 8% of cell area | not measured yet | |
+| 16 scan chains within 10% | 16 chains of 717 to 718 flops, 2 lockup latches | `place-real-rtl`, 310e2c2 |
+| SLVT at most 28% of cells | 10.7% placed | `place-real-rtl`, 310e2c2 |
+| aspect ratio at least 3, long sides north and south | core 380.6 x 90.7 um, 4.20 | `place-real-rtl`, 310e2c2 |
+| starting utilization 48% | 47.7% of the placeable area at global placement | `place-real-rtl`, 310e2c2 |
+| signals on M1 to M7, supplies on M8 and M9 | set in the flow; not routed yet | |
+| static IR drop at most 3% per rail | not measured yet | |
+| mutants: 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | `signoff --only mutants`, bbbc713 |
+| coverage 90% of lines and branches | 99.78% of lines, 99.71% of branches | `signoff --only coverage`, bbbc713 |
+| DRC, LVS, antennas, power, sign-off in both modes at three corners | not run yet | |
+
+Timing through the SRAMs rests on their typical-only Liberty views with a 10% derate, so every
+setup figure above is an estimate.
+
+## Using the repository
+
+The test command, which CI runs on every landing:
+
+    make test
+
+It runs the model's self-test, checks that the committed cases are the generator's, the reset
+fan-out and four-state checks, `signoff run --only lock,design,bench,mutants`, the flow through
+global placement with its constraint checks and the floorplan check, and `signoff run --early` on
+the placed database.
+
+Other targets: `make synth`, `make floorplan`, `make place` (through detailed placement),
+`make model` (regenerates `tests/cases`), and `make signoff` (everything to GDS and the whole
+sign-off run, which takes hours).
+
+Tools needed on the machine: the `signoff` command (the project's sign-off), Yosys with
+`read_slang`, OpenROAD, Verilator 5, Icarus Verilog 12 or later, KLayout, GNU make, Python 3 with
+its standard library, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
+
+## Contents
+
+| folder | contents |
+|---|---|
+| `doc/` | the plan (`plan.rst`), the interface specification (`interface.rst`), integration notes, the design review table, the flow |
+| `rtl/` | SystemVerilog, one module per file |
+| `model/` | the Python reference model and the case generator |
+| `tb/` | the self-checking top-level bench, the four-state simulation and the macro models |
+| `tests/cases/` | cases written by the generator, and bad inputs for the project's own checks |
+| `flow/` | constraints by mode and the Tcl flow library |
+| `signoff/` | the sign-off configuration, the locked limits and the open items |
+| `runs/` | the run table, run records and the layout picture |
+| `scripts/` | the project's own checks |
