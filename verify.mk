@@ -18,7 +18,7 @@ model-test:
 cases-current:
 	rm -rf build/cases && mkdir -p build/cases
 	python3 model/gen_cases.py build/cases
-	diff -r -x README.rst -x reset_fanout_bad -x floorplan_bad tests/cases build/cases
+	for case in $$(ls build/cases); do diff -r tests/cases/$$case build/cases/$$case || exit 1; done
 
 model:
 	python3 model/gen_cases.py tests/cases
