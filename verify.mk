@@ -4,10 +4,16 @@ SIGNOFF_CONFIG := signoff/octans_encap.toml
 SIGNOFF_BUILD := build/signoff
 
 .PHONY: test ci model model-test cases-current bench bench-mutants reset-fanout four-state \
-        flow-ci-checks bench-assertions
+        bench-assertions print-test-targets
 
 # The project's test command: what CI runs on every landing
-test: model-test cases-current reset-fanout four-state bench-assertions bench-mutants flow-ci-checks
+TEST_TARGETS := model-test cases-current reset-fanout four-state bench-assertions bench-mutants \
+                ci-flow check-floorplan-bad
+
+test: $(TEST_TARGETS)
+
+print-test-targets:
+	@echo $(TEST_TARGETS)
 
 ci: test
 
@@ -48,6 +54,3 @@ bench:
 bench-mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_BUILD)/bench_mutants
 
-# Flow through global placement, its checks, the floorplan check and the constraints before
-# routing (ci-flow), and the floorplan check on its bad input
-flow-ci-checks: ci-flow check-floorplan-bad
