@@ -43,7 +43,7 @@ bench-assertions:
 	sh scripts/bench_assertions.sh
 	rm -rf build/assertion_bad && mkdir -p build/assertion_bad/copy
 	cp -r rtl tb tests design.json build/assertion_bad/copy/
-	cd build/assertion_bad/copy && patch -s -p1 < ../../../tests/cases/assertion_bad/late_push.patch
+	patch -s -d build/assertion_bad/copy -p1 < tests/cases/assertion_bad/late_push.patch
 	! sh scripts/bench_assertions.sh build/assertion_bad/copy > build/assertion_bad/result.log 2>&1
 	grep -q "Assertion failed" build/assertion_bad/result.log
 	@echo "bench assertions failed on the planted latency fault, as they must"

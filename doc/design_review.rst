@@ -80,8 +80,9 @@ Plan
        reach 12 cycles, and a full option queue behind a long frame adds about 40.
      - major
      - The count starts at acceptance, and a descriptor is accepted only when granted. The
-       pipeline uses 8 cycles by running sums and deltas beside rank and pack and by reading the
-       byte banks after the key banks, and keeps 2 spare.
+       pipeline runs sums and deltas beside rank and pack and reads the byte banks after the key
+       banks. It used 8 cycles at first and 9 after the rank and position stages were split for
+       timing, so 1 is kept spare.
      - the merge unit's assertion on acceptance-to-ready time over every bench run
        (``scripts/bench_assertions.sh``, which fails on a planted latency fault), with both
        sources contending and long frames in ``+test=workload`` and ``+test=full_option``

@@ -81,7 +81,7 @@ Descriptor path
 A descriptor is accepted at the handshake of its beat 1, and beat 1 is taken only in a cycle in
 which its source holds the grant. From acceptance to its option area being ready at the inserter
 the budget is 10 core cycles, because the upstream descriptor queue is sized to it. The pipeline
-uses 8. In the table the acceptance cycle is cycle 0, and every step ends in a register.
+uses 9. In the table the acceptance cycle is cycle 0, and every step ends in a register.
 
 .. list-table::
    :header-rows: 1
@@ -106,22 +106,27 @@ uses 8. In the table the acceptance cycle is cycle 0, and every step ends in a r
      - rank
      - The twelve keys (eight template options and four metadata options, each with its
        class, type, template-or-metadata bit and index) are compared in pairs. The result is a
-       12 x 12 matrix saying which option comes before which. The byte banks are requested in
-       this cycle, two cycles after the key read.
+       12 x 12 matrix saying which option comes before which.
    * - 4
-     - positions and byte-bank read
+     - position sums and byte-bank request
      - Each option's word position is the sum of the sizes of the options before it, read off
-       its row of the matrix. The byte banks take the address at the end of the cycle.
+       its row of the matrix. A carry-save tree reduces each sum to two words, and the metadata
+       words before the option are added beside it. The byte banks are requested in this cycle.
    * - 5
-     - bytes across
-     - The 64 template bytes cross the store to the packer's capture flops.
+     - positions and byte-bank read
+     - One carry-propagate add per position and end word finishes the sums. The byte banks take
+       the address at the end of the cycle.
    * - 6
-     - pack
-     - Every word of the area takes its word from the one option whose position range covers it.
+     - word selects and bytes across
+     - Every word of the area finds the one option whose position range covers it, while the 64
+       template bytes cross the store to the packer's capture flops.
    * - 7
+     - pack
+     - Every word of the area takes its word from the option chosen for it.
+   * - 8
      - option queue
      - The area, ``A``, the C bit, the sum, the error flag and the frame offsets are written into
-       the 2-entry option queue. ``opt_valid`` is high from cycle 8.
+       the 2-entry option queue. ``opt_valid`` is high from cycle 9.
 
 Take the example of the interface specification. The template has options (0x0100, 0x01) of one
 word and (0x0100, 0x05) of none, and metadata 0 has the format (0x0100, 0x03) with one word. The
@@ -133,10 +138,10 @@ area's sum are computed beside rank and pack and add no cycles. The template byt
 cycles after the keys so that they arrive just before pack and are never carried through the
 rank stages, which would cost 512 flops a stage in the most crowded region.
 
-The 2 spare cycles are kept on purpose. The read path from the SRAMs rests on a typical-only macro
-model (see Timing budgets), and the rank stage is the deepest logic in the merge unit. Either may
-need one more register stage at timing closure, and the spare cycles take it without a change to
-the upstream queue. The count starts at acceptance, and a descriptor is accepted only when it is
+The position sums were split over two cycles at the first placement, where the rank compares and
+the sums of one cycle came out at 16 levels of logic. The one spare cycle left is kept for the
+read path from the SRAMs, which rests on a typical-only macro model (see Timing budgets), and it
+can take one more register stage without a change to the upstream queue. The count starts at acceptance, and a descriptor is accepted only when it is
 granted, so time spent waiting for the grant never counts. An assertion in the merge unit checks
 that every descriptor has ``opt_valid`` by cycle 10 whenever the option queue has room.
 

@@ -16,6 +16,7 @@ module octans_grant_queue (
   logic [3:0] count_next;
   logic [2:0] write_pointer;
   logic [2:0] read_pointer;
+  logic [2:0] read_pointer_next;
   logic [7:0] source;
 
   // occupancy
@@ -27,22 +28,31 @@ module octans_grant_queue (
       count_next = count - 4'd1;
   end
 
-  assign room_next  = (count_next != 4'd8);
-  assign head_valid = (count != 4'd0);
-  assign head_source = source[read_pointer];
+  assign room_next = (count_next != 4'd8);
+  assign read_pointer_next = pop ? read_pointer + 3'd1 : read_pointer;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count         <= 4'd0;
       write_pointer <= 3'd0;
       read_pointer  <= 3'd0;
+      head_valid    <= 1'b0;
     end else begin
       count <= count_next;
+      head_valid <= (count_next != 4'd0);
       if (push)
         write_pointer <= write_pointer + 3'd1;
-      if (pop)
-        read_pointer <= read_pointer + 3'd1;
+      read_pointer <= read_pointer_next;
     end
+  end
+
+  // The head is registered because it selects the 289-bit frame beat. An entry written in this
+  // cycle at the next read position is taken from the push.
+  always_ff @(posedge clk) begin
+    if (push && write_pointer == read_pointer_next)
+      head_source <= push_source;
+    else
+      head_source <= source[read_pointer_next];
   end
 
   // entries

@@ -66,20 +66,19 @@ module octans_inserter_edit (
   // set, because the old option length is 0 in every consistent frame. The area sum and 264 A are
   // added in the cycle after the packet starts, from the queue head copy taken in its start cycle;
   // the first read of the bank comes a cycle later still.
-  logic [4:0]  next_words;
   logic [15:0] next_sum;
   logic        started;
   logic        started_bank;
-  logic [12:0] area_delta;
+  logic [15:0] area_delta;
+  logic [15:0] area_delta_critical;
 
   always_ff @(posedge clk) begin
-    next_words <= opt_words;
     next_sum <= opt_sum;
+    area_delta <= 16'({opt_words, 8'b0}) + 16'({opt_words, 3'b000});
+    area_delta_critical <= 16'({opt_words, 8'b0}) + 16'({opt_words, 3'b000}) + 16'd64;
     started <= start;
     started_bank <= start_bank;
   end
-
-  assign area_delta = {next_words, 8'b0} + {5'b0, next_words, 3'b000};
 
   // packet constants by bank
   logic [4:0]  bank_words        [2];
@@ -106,8 +105,8 @@ module octans_inserter_edit (
 
   always_ff @(posedge clk) begin
     if (started) begin
-      bank_sum[started_bank] <= ones_add(next_sum, {3'b0, area_delta});
-      bank_sum_critical[started_bank] <= ones_add(next_sum, {3'b0, area_delta} + 16'd64);
+      bank_sum[started_bank] <= ones_add(next_sum, area_delta);
+      bank_sum_critical[started_bank] <= ones_add(next_sum, area_delta_critical);
     end
   end
 
@@ -133,7 +132,7 @@ module octans_inserter_edit (
   logic [16:0] ip_length_sum;
   logic [16:0] udp_length_sum;
   logic [15:0] ip_checksum_sum;
-  logic [15:0] udp_key;
+  logic        udp_critical;
   logic [15:0] udp_checksum_sum;
   logic [3:0]  header_words;
   logic [7:0]  header_end;
@@ -158,10 +157,11 @@ module octans_inserter_edit (
   assign udp_length_sum = {1'b0, udp_length} + {10'b0, area_bytes};
   assign ip_checksum_sum = ones_add(~ip_checksum, {9'b0, area_bytes});
 
-  // the Geneve word changes by 256 A, and by 64 when the C bit is newly set
-  assign udp_key = (bank_crit[stage1_bank] && !field[GENEVE_FLAGS][6]) ? bank_sum_critical[stage1_bank]
-                                                                        : bank_sum[stage1_bank];
-  assign udp_checksum_sum = ones_add(~udp_checksum, udp_key);
+  // The Geneve word changes by 256 A, and by 64 when the C bit is newly set. Both sums are formed
+  // and the flag picks one afterwards, because the flag byte may be captured only a cycle earlier.
+  assign udp_critical = bank_crit[stage1_bank] && !field[GENEVE_FLAGS][6];
+  assign udp_checksum_sum = udp_critical ? ones_add(~udp_checksum, bank_sum_critical[stage1_bank])
+                                         : ones_add(~udp_checksum, bank_sum[stage1_bank]);
 
   assign header_words = field[VERSION][3:0];
   assign header_end = {1'b0, bank_ip_offset[stage1_bank]} + {2'b00, header_words, 2'b00} + 8'd16;

@@ -1,9 +1,10 @@
 // Merge unit: builds the Geneve option area of each descriptor from its template and metadata.
-// A descriptor accepted in cycle 0 reads the key banks in cycle 1, is ranked in cycle 4 while it
-// reads the byte banks, gets positions in cycle 5 and word selects in cycle 6, and is packed into
-// the option queue in cycle 7. Stages 1 to 6 never stall, so we offer a slot only while fewer than
-// three descriptors sit between acceptance and the inserter, which the pack stage and the two
-// queue entries can always hold.
+// A descriptor accepted in cycle 0 reads the key banks in cycle 1, is ranked in cycle 4, gets
+// positions in cycles 5 and 6 while it reads the byte banks, gets word selects in cycle 7, and is
+// packed into the option queue in cycle 8. Bit k of stage_valid says that the stage k registers
+// hold a descriptor, from the acceptance registers (0) to the pack stage (7). Stages 0 to 6 never
+// stall, so we offer a slot only while fewer than three descriptors sit between acceptance and the
+// inserter, which the pack stage and the two queue entries can always hold.
 module octans_merge #(
   parameter int OPT_WORDS = 16
 ) (
@@ -52,7 +53,7 @@ module octans_merge #(
   localparam int FIELD_BITS = 19;
   localparam int ENTRY_BITS = OPT_WORDS * 32 + 5 + 1 + 16 + 1 + FIELD_BITS;
 
-  logic [7:1] stage_valid;
+  logic [7:0] stage_valid;
   logic [1:0] outstanding;
   logic [1:0] outstanding_next;
   logic       queue_ready;
@@ -70,7 +71,7 @@ module octans_merge #(
       outstanding <= 2'd0;
       desc_slot <= 1'b0;
     end else begin
-      stage_valid[6:1] <= {stage_valid[5:1], desc_valid};
+      stage_valid[6:0] <= {stage_valid[5:0], desc_valid};
       stage_valid[7] <= stage_valid[6] | (stage_valid[7] & ~queue_push);
       outstanding <= outstanding_next;
       desc_slot <= ~desc_slot & (outstanding_next != 2'd3);
@@ -100,11 +101,12 @@ module octans_merge #(
     accept_fields <= {desc_source, desc_ip_version, desc_ip_offset, desc_opt_offset};
   end
 
-  assign key_read = stage_valid[1];
+  assign key_read = stage_valid[0];
   assign key_index = accept_template;
 
-  // metadata words as 16-bit sum terms, one sum per option
-  logic [3:0][17:0] option_total;
+  // metadata words as 16-bit sum terms, added in pairs
+  logic [3:0][16:0]      option_head_next;
+  logic [3:0][16:0]      option_value_next;
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
@@ -120,36 +122,39 @@ module octans_merge #(
       type_word = present ? {accept_formats[25 * m + 16 +: 8], 7'd0, accept_formats[25 * m + 24]} : 16'd0;
       value_high = has_value ? accept_meta[32 * m + 16 +: 16] : 16'd0;
       value_low = has_value ? accept_meta[32 * m +: 16] : 16'd0;
-      option_total[m] = 18'(class_word) + 18'(type_word) + 18'(value_high) + 18'(value_low);
+      option_head_next[m] = 17'(class_word) + 17'(type_word);
+      option_value_next[m] = 17'(value_high) + 17'(value_low);
     end
   end
 
   logic             stage1_clk;
-  logic [3:0][17:0] option_sum;
+  logic [3:0][16:0] option_head;
+  logic [3:0][16:0] option_value;
 
   octans_clock_gate u_stage1_gate (
     .clk       (clk),
-    .enable    (stage_valid[1]),
+    .enable    (stage_valid[0]),
     .scan_en   (scan_en),
     .gated_clk (stage1_clk)
   );
 
   always_ff @(posedge stage1_clk) begin
-    option_sum <= option_total;
+    option_head <= option_head_next;
+    option_value <= option_value_next;
   end
 
-  // key capture, rank and byte read
+  // descriptor fields for the rank stage
   logic                  stage2_clk;
   logic [7:0]            rank_template;
   logic [3:0]            rank_mask;
   logic [127:0]          rank_meta;
   logic [99:0]           rank_formats;
   logic [FIELD_BITS-1:0] rank_fields;
-  logic [19:0]           meta_sum;
+  logic [3:0][17:0]      option_sum;
 
   octans_clock_gate u_stage2_gate (
     .clk       (clk),
-    .enable    (stage_valid[2]),
+    .enable    (stage_valid[1]),
     .scan_en   (scan_en),
     .gated_clk (stage2_clk)
   );
@@ -160,7 +165,9 @@ module octans_merge #(
     rank_meta <= accept_meta;
     rank_formats <= accept_formats;
     rank_fields <= accept_fields;
-    meta_sum <= 20'(option_sum[0]) + 20'(option_sum[1]) + 20'(option_sum[2]) + 20'(option_sum[3]);
+    for (int m = 0; m < 4; m++) begin
+      option_sum[m] <= 18'(option_head[m]) + 18'(option_value[m]);
+    end
   end
 
   // key rows, valid in stage 3
@@ -169,11 +176,11 @@ module octans_merge #(
   logic [7:0][4:0]  template_length;
   logic [3:0]       template_count;
   logic [15:0]      template_sum;
-  logic [16:0]      meta_folded;
+  logic [1:0][18:0] meta_half;
 
   octans_clock_gate u_stage3_gate (
     .clk       (clk),
-    .enable    (stage_valid[3]),
+    .enable    (stage_valid[2]),
     .scan_en   (scan_en),
     .gated_clk (stage3_clk)
   );
@@ -190,18 +197,13 @@ module octans_merge #(
     end
     template_count <= key_row4[123:120];
     template_sum <= key_row5[127:112];
-    meta_folded <= 17'(meta_sum[15:0]) + 17'(meta_sum[19:16]);
+    meta_half[0] <= 19'(option_sum[0]) + 19'(option_sum[1]);
+    meta_half[1] <= 19'(option_sum[2]) + 19'(option_sum[3]);
   end
 
-  assign byte_read = stage_valid[4];
-  assign byte_index = rank_template;
-
   logic [65:0]     rank_precedes;
-  logic [7:0][4:0] rank_template_size;
+  logic [7:0][5:0] rank_template_size;
   logic [3:0][1:0] rank_meta_size;
-  logic [11:0][3:0] rank_meta_words_before;
-  logic [7:0][4:0] rank_template_start;
-  logic [8:0]      rank_template_words;
   logic            rank_count_error;
   logic            rank_critical;
 
@@ -214,37 +216,35 @@ module octans_merge #(
     .precedes        (rank_precedes),
     .template_size   (rank_template_size),
     .meta_size       (rank_meta_size),
-    .meta_words_before (rank_meta_words_before),
-    .template_start  (rank_template_start),
-    .template_words  (rank_template_words),
     .count_error     (rank_count_error),
     .critical        (rank_critical)
   );
 
-  // positions, word selects and byte capture
+  // rank registers and the sum with the template
+  // The sum is kept exact here and folded in the next two stages. Folding a positive sum in any
+  // grouping gives the same 16-bit value, so this is the value of the sum of all the terms.
   logic                  stage4_clk;
+  logic [7:0]            place_template;
   logic [3:0]            place_mask;
   logic [127:0]          place_meta;
   logic [99:0]           place_formats;
   logic [FIELD_BITS-1:0] place_fields;
   logic [65:0]           precedes;
-  logic [7:0][4:0]       template_size;
+  logic [7:0][5:0]       template_size;
   logic [3:0][1:0]       meta_size;
-  logic [11:0][3:0]      meta_words_before;
-  logic [7:0][4:0]       template_start;
-  logic [8:0]            template_words;
   logic                  count_error;
   logic                  rank_area_critical;
-  logic [17:0]           sum_total;
+  logic [20:0]           sum_total;
 
   octans_clock_gate u_stage4_gate (
     .clk       (clk),
-    .enable    (stage_valid[4]),
+    .enable    (stage_valid[3]),
     .scan_en   (scan_en),
     .gated_clk (stage4_clk)
   );
 
   always_ff @(posedge stage4_clk) begin
+    place_template <= rank_template;
     place_mask <= rank_mask;
     place_meta <= rank_meta;
     place_formats <= rank_formats;
@@ -252,72 +252,107 @@ module octans_merge #(
     precedes <= rank_precedes;
     template_size <= rank_template_size;
     meta_size <= rank_meta_size;
-    meta_words_before <= rank_meta_words_before;
-    template_start <= rank_template_start;
-    template_words <= rank_template_words;
     count_error <= rank_count_error;
     rank_area_critical <= rank_critical;
-    sum_total <= 18'(meta_folded) + 18'(template_sum);
+    sum_total <= 21'(meta_half[0]) + 21'(meta_half[1]) + 21'(template_sum);
   end
 
+  assign byte_read = stage_valid[4];
+  assign byte_index = place_template;
+
+  // positions over stages 5 and 6
+  // The rank registers hold this descriptor through both position cycles, because the next
+  // descriptor loads them at the end of this one's cycle 6 at the earliest.
   logic [7:0][4:0] place_template_position;
   logic [7:0][4:0] place_template_end;
   logic [3:0][4:0] place_meta_position;
-  logic [3:0]      meta_words;
-  logic [4:0]      place_area_words;
-  logic            place_error;
+  logic [7:0][4:0] place_template_start;
+  logic [8:0]      place_template_words;
+  logic [3:0]      place_meta_words;
 
   octans_merge_position u_position (
+    .clk               (clk),
+    .scan_en           (scan_en),
+    .load              (stage_valid[4]),
     .precedes          (precedes),
     .template_size     (template_size),
-    .meta_words_before (meta_words_before),
+    .meta_size         (meta_size),
     .template_position (place_template_position),
     .template_end      (place_template_end),
-    .meta_position     (place_meta_position)
+    .meta_position     (place_meta_position),
+    .template_start    (place_template_start),
+    .template_words    (place_template_words),
+    .meta_words        (place_meta_words)
   );
 
-  // area length and the merge-side errors
-  assign meta_words = 4'(meta_size[0]) + 4'(meta_size[1]) + 4'(meta_size[2]) + 4'(meta_size[3]);
-  assign place_area_words = template_words[4:0] + 5'(meta_words);
-  assign place_error = count_error | (template_words > 9'd16) | (place_area_words > 5'(OPT_WORDS));
-
-  logic            stage5_clk;
-  logic [7:0][4:0] template_position;
-  logic [7:0][4:0] template_end;
-  logic [3:0][4:0] meta_position;
-  logic [4:0]      area_words;
-  logic            area_error;
-  logic            area_critical;
-  logic [16:0]     sum_folded;
+  logic        stage5_clk;
+  logic [16:0] sum_folded;
 
   octans_clock_gate u_stage5_gate (
     .clk       (clk),
-    .enable    (stage_valid[5]),
+    .enable    (stage_valid[4]),
     .scan_en   (scan_en),
     .gated_clk (stage5_clk)
   );
 
   always_ff @(posedge stage5_clk) begin
+    sum_folded <= 17'(sum_total[15:0]) + 17'(sum_total[20:16]);
+  end
+
+  // position registers, with the descriptor fields taken from the held rank registers
+  logic                  stage6_clk;
+  logic [3:0]            select_mask;
+  logic [127:0]          select_meta;
+  logic [99:0]           select_formats;
+  logic [FIELD_BITS-1:0] select_fields;
+  logic [7:0][4:0]       template_position;
+  logic [7:0][4:0]       template_end;
+  logic [3:0][4:0]       meta_position;
+  logic [7:0][4:0]       template_start;
+  logic [8:0]            template_words;
+  logic [3:0]            meta_words;
+  logic                  select_count_error;
+  logic                  area_critical;
+  logic [15:0]           area_sum;
+
+  octans_clock_gate u_stage6_gate (
+    .clk       (clk),
+    .enable    (stage_valid[5]),
+    .scan_en   (scan_en),
+    .gated_clk (stage6_clk)
+  );
+
+  always_ff @(posedge stage6_clk) begin
+    select_mask <= place_mask;
+    select_meta <= place_meta;
+    select_formats <= place_formats;
+    select_fields <= place_fields;
     template_position <= place_template_position;
     template_end <= place_template_end;
     meta_position <= place_meta_position;
-    area_words <= place_area_words;
-    area_error <= place_error;
+    template_start <= place_template_start;
+    template_words <= place_template_words;
+    meta_words <= place_meta_words;
+    select_count_error <= count_error;
     area_critical <= rank_area_critical;
-    sum_folded <= 17'(sum_total[15:0]) + 17'(sum_total[17:16]);
+    area_sum <= sum_folded[15:0] + 16'(sum_folded[16]);
   end
 
-  logic [OPT_WORDS-1:0][4:0] place_source;
-  logic [3:0]                place_length;
+  // area length, the merge-side errors and word selects
+  logic [4:0]                area_words;
+  logic                      area_error;
+  logic [OPT_WORDS-1:0][4:0] select_source;
+  logic [3:0]                select_length;
+
+  assign area_words = template_words[4:0] + 5'(meta_words);
+  assign area_error = select_count_error | (template_words > 9'd16) | (area_words > 5'(OPT_WORDS));
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      place_length[m] = place_formats[25 * m + 24];
+      select_length[m] = select_formats[25 * m + 24];
     end
   end
 
-  // The rank registers still hold this descriptor's template starts, because the next
-  // descriptor loads them at the end of this one's stage 6 at the earliest.
   octans_merge_select #(
     .OPT_WORDS (OPT_WORDS)
   ) u_select (
@@ -325,15 +360,15 @@ module octans_merge #(
     .template_end      (template_end),
     .template_start    (template_start),
     .meta_position     (meta_position),
-    .meta_mask         (place_mask),
-    .meta_length       (place_length),
-    .source            (place_source)
+    .meta_mask         (select_mask),
+    .meta_length       (select_length),
+    .source            (select_source)
   );
 
   // pack into the option queue
   // The pack stage loads only when stage 6 holds a descriptor. The slot limit guarantees that
   // it has been emptied by then, so its own hold needs no term here.
-  logic                      stage6_clk;
+  logic                      stage7_clk;
   logic [127:0]              pack_meta;
   logic [99:0]               pack_formats;
   logic [FIELD_BITS-1:0]     pack_fields;
@@ -344,23 +379,23 @@ module octans_merge #(
   logic                      pack_error;
   logic [15:0]               pack_sum;
 
-  octans_clock_gate u_stage6_gate (
+  octans_clock_gate u_stage7_gate (
     .clk       (clk),
     .enable    (stage_valid[6]),
     .scan_en   (scan_en),
-    .gated_clk (stage6_clk)
+    .gated_clk (stage7_clk)
   );
 
-  always_ff @(posedge stage6_clk) begin
-    pack_meta <= place_meta;
-    pack_formats <= place_formats;
-    pack_fields <= place_fields;
-    pack_source <= place_source;
+  always_ff @(posedge stage7_clk) begin
+    pack_meta <= select_meta;
+    pack_formats <= select_formats;
+    pack_fields <= select_fields;
+    pack_source <= select_source;
     pack_bytes <= {byte_row3, byte_row2, byte_row1, byte_row0};
     pack_words <= area_error ? 5'd0 : area_words;
     pack_critical <= area_critical;
     pack_error <= area_error;
-    pack_sum <= sum_folded[15:0] + 16'(sum_folded[16]);
+    pack_sum <= area_sum;
   end
 
   logic [OPT_WORDS-1:0][31:0] pack_area;
@@ -394,9 +429,9 @@ module octans_merge #(
   assign {opt_area, opt_words, opt_crit, opt_sum, opt_error,
           opt_source, opt_ip_version, opt_ip_offset, opt_opt_offset} = head_entry;
 
-  // A descriptor reaches the pack stage 7 cycles after acceptance and enters the queue there
-  // whenever the queue has room, so its entry is valid after 8 cycles (budget 10).
-  assert property (@(posedge clk) !rst_n || !$past(desc_valid, 7) || queue_push || !queue_ready);
+  // A descriptor reaches the pack stage 8 cycles after acceptance and enters the queue there
+  // whenever the queue has room, so its entry is valid after 9 cycles (budget 10).
+  assert property (@(posedge clk) !rst_n || !$past(desc_valid, 8) || queue_push || !queue_ready);
 
   // stage 6 never overwrites a pack stage that is still waiting for the queue
   assert property (@(posedge clk) !rst_n || !stage_valid[6] || !stage_valid[7] || queue_push);

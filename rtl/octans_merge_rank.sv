@@ -1,8 +1,7 @@
-// Merge rank stage: pairwise order of the twelve options, their sizes and the template word starts.
+// Merge rank stage: pairwise order of the twelve options and their sizes.
 // Options 0 to 7 are the template options and 8 to 11 the metadata options, and for every pair
 // a < b an equal {class, type} key puts a first, which gives the template-before-metadata and
-// index rules of the total order. We also add up the metadata words placed before each option
-// here, to shorten the position sums.
+// index rules of the total order. The sums over this order are left to the position stage.
 module octans_merge_rank (
   input  logic [7:0][23:0] template_key,
   input  logic [7:0][4:0]  template_length,
@@ -10,11 +9,8 @@ module octans_merge_rank (
   input  logic [99:0]      formats,
   input  logic [3:0]       meta_mask,
   output logic [65:0]      precedes,
-  output logic [7:0][4:0]  template_size,
+  output logic [7:0][5:0]  template_size,
   output logic [3:0][1:0]  meta_size,
-  output logic [11:0][3:0] meta_words_before,
-  output logic [7:0][4:0]  template_start,
-  output logic [8:0]       template_words,
   output logic             count_error,
   output logic             critical
 );
@@ -23,10 +19,26 @@ module octans_merge_rank (
     return first * 11 - (first * (first - 1)) / 2 + (second - first - 1);
   endfunction
 
+  // The compare is built as a tree over nibbles, which keeps it shallower than a subtractor.
+  function automatic logic key_before(input logic [23:0] first, input logic [23:0] second);
+    logic [5:0] less;
+    logic [5:0] equal;
+    logic [2:0] pair_less;
+    logic [2:0] pair_equal;
+    for (int nibble = 0; nibble < 6; nibble++) begin
+      less[nibble] = first[4 * nibble +: 4] < second[4 * nibble +: 4];
+      equal[nibble] = first[4 * nibble +: 4] == second[4 * nibble +: 4];
+    end
+    for (int pair = 0; pair < 3; pair++) begin
+      pair_less[pair] = less[2 * pair + 1] | (equal[2 * pair + 1] & less[2 * pair]);
+      pair_equal[pair] = equal[2 * pair + 1] & equal[2 * pair];
+    end
+    return pair_less[2] | (pair_equal[2] & (pair_less[1] | (pair_equal[1] & (pair_less[0] | pair_equal[0]))));
+  endfunction
+
   logic [11:0][23:0] key;
   logic [7:0]        template_present;
   logic [7:0]        template_critical;
-  logic [7:0][5:0]   template_full_size;
 
   // keys and presence
   always_comb begin
@@ -48,7 +60,7 @@ module octans_merge_rank (
     for (int first = 0; first < 12; first++) begin
       for (int second = 0; second < 12; second++) begin
         if (second > first) begin
-          precedes[pair_index(first, second)] = key[first] <= key[second];
+          precedes[pair_index(first, second)] = key_before(key[first], key[second]);
         end
       end
     end
@@ -57,52 +69,14 @@ module octans_merge_rank (
   // sizes in words, header included
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      template_full_size[k] = template_present[k] ? 6'(template_length[k]) + 6'd1 : 6'd0;
-      template_size[k] = template_present[k] ? template_length[k] + 5'd1 : 5'd0;
+      template_size[k] = template_present[k] ? 6'(template_length[k]) + 6'd1 : 6'd0;
     end
     for (int m = 0; m < 4; m++) begin
       meta_size[m] = meta_mask[m] ? {formats[25 * m + 24], ~formats[25 * m + 24]} : 2'd0;
     end
   end
 
-  // metadata words placed before each option
-  always_comb begin
-    for (int i = 0; i < 12; i++) begin
-      meta_words_before[i] = '0;
-      for (int m = 0; m < 4; m++) begin
-        if (8 + m < i) begin
-          if (precedes[pair_index(8 + m, i)]) begin
-            meta_words_before[i] = meta_words_before[i] + 4'(meta_size[m]);
-          end
-        end else if (8 + m > i) begin
-          if (!precedes[pair_index(i, 8 + m)]) begin
-            meta_words_before[i] = meta_words_before[i] + 4'(meta_size[m]);
-          end
-        end
-      end
-    end
-  end
-
-  // template word starts, modulo 32 as the positions
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      template_start[k] = '0;
-      for (int i = 0; i < 8; i++) begin
-        if (i < k) begin
-          template_start[k] = template_start[k] + template_size[i];
-        end
-      end
-    end
-  end
-
-  // template length and errors
-  always_comb begin
-    template_words = '0;
-    for (int k = 0; k < 8; k++) begin
-      template_words = template_words + 9'(template_full_size[k]);
-    end
-  end
-
+  // errors
   assign count_error = template_count > 4'd8;
 
   // critical bit
