@@ -125,6 +125,7 @@ clean-flow:
 # ---------------------------------------------------------------------------
 
 include verify.mk
+-include scan.mk
 
 # Stages after placement, from build/flow/place.odb
 -include flow/back.mk

@@ -2,6 +2,19 @@
 
 # Swap each plain flop for its scan twin. ASAP7 has no pin-compatible master, so the scan flop is
 # made beside the old one and takes over its connections. SDFHx1 has QN like DFFHQNx1, so polarity holds.
+# A tie cell left driving only its own net after the port has moved is removed with the net, so
+# that the written netlist has one driver on each scan output
+proc scan_drop_tie {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} return
+  foreach iterm [$net getITerms] {
+    if {![string match "TIE*" [[[$iterm getInst] getMaster] getName]]} return
+  }
+  foreach iterm [$net getITerms] {
+    odb::dbInst_destroy [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+}
+
 proc scan_swap {pairs enable_port} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -176,8 +189,10 @@ proc scan_stitch {count domain_order band_width report_file} {
 
     # The RTL ties scan_out low until now; the port moves onto the last register's output
     set port [$block findBTerm "scan_out\[$chain\]"]
+    set tie_net [$port getNet]
     $port disconnect
     $port connect $previous_net
+    scan_drop_tie $tie_net
     incr latches $chain_latches
     puts $report "$chain [llength $cells] $chain_latches [join $chain_domains ,] [[lindex $cells 0] getName] [[lindex $cells end] getName]"
   }

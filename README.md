@@ -21,7 +21,7 @@ been measured so far. Every open item is listed in `signoff/pending` with its fi
 | about 50,000 cells, `OPT_WORDS` 16 to 24 nearest it | 71,689 cells at 16 words (76,479 at 20, 80,063 at 24): `OPT_WORDS` = 16, 43% above the plan | `opt-words`, 5aac172 |
 | full-option packet, 64-byte inner frame under IPv6, at most 8 cycles | 7.00 cycles (16-word area, 198 bytes) | bench `full_option`, bbbc713 |
 | MAC line rate 100% under saturation | 100.00% | bench `workload`, bbbc713 |
-| descriptor to option area ready, at most 10 core cycles | 8 cycles, asserted in every bench run | `scripts/bench_assertions.sh`, bbbc713 |
+| descriptor to option area ready, at most 10 core cycles | 9 cycles, asserted in every bench run | `scripts/bench_assertions.sh`, 1df191c |
 | shift-state update in one cycle, no bubble between packets | no bubble: 7 cycles per 7-beat packet | bench `full_option`, bbbc713 |
 | setup at SS, 0.63 V, 100 C, 5% OCV | placed, ideal clocks: core_clk +1.3 ps, cfg_clk +241 ps, tx_clk +221 ps | `place-real-rtl`, 310e2c2 |
 | hold at SS, TT and FF | not measured yet (needs the clock trees) | |
