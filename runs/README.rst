@@ -65,3 +65,12 @@ with ideal clocks until the clock tree is built.
      - not run
      - not run
      - 10,081 at scan insertion, 10,768 placed (51.0% of placeable), 20,272 design area
+   * - `back-clock-tree <back-clock-tree.rst>`_
+     - real RTL, 16 words, placement of 06:42
+     - clock trees and repair (``cts.odb``); global route stopped
+     - -2.7 at SS after the tree and repair (-179.6 before)
+     - -5.4
+     - core_clk -29.6 at FF (one endpoint), shift repaired with 1,735 buffers
+     - global route still removing overflow after 10 extra iterations
+     - not run
+     - 11,296 standard cells, hold buffers 2.60%, SLVT 12.6% of cells

@@ -1,0 +1,150 @@
+# Octans-ENCAP flow after placement: clock trees, routing, final database, GDS, hand-off views and checks.
+# Included by the Makefile, which sets FLOW_BUILD, STAMPS, STAMP, SESSION, SDC_FILES and RUN_OPENROAD.
+ifndef BACK_MK
+BACK_MK := flow/back.mk
+
+KLAYOUT ?= klayout
+BACK_SESSION := $(SESSION) flow/lib/corners.tcl flow/lib/corner_report.tcl $(BLOCK_DIR)/back.tcl
+VIEWS := $(FLOW_BUILD)/views
+CORNERS := SS TT FF
+
+.PHONY: cts global_route detail_route final gds views check-clock-tree check-hold-buffers check-slvt \
+  check-back check-back-bad signoff
+
+cts: $(FLOW_BUILD)/cts.odb
+global_route: $(FLOW_BUILD)/global_route.odb
+detail_route: $(FLOW_BUILD)/route.odb
+final: $(FLOW_BUILD)/final.odb
+gds: $(FLOW_BUILD)/final.gds
+
+# ---------------------------------------------------------------------------
+# Clock trees, the shift clock to their multiplexers, then hold repair in shift and setup and hold repair in func
+# ---------------------------------------------------------------------------
+
+$(STAMPS)/cts.hash: $(FLOW_BUILD)/place.odb FORCE
+	@$(STAMP) $@ $< flow/lib/cts.tcl flow/lib/clock_tree.tcl flow/lib/scan_clock.tcl flow/lib/repair.tcl $(BACK_SESSION)
+
+$(FLOW_BUILD)/cts.odb: $(STAMPS)/cts.hash
+	$(RUN_OPENROAD) flow/lib/cts.tcl 2>&1 | tee $(FLOW_BUILD)/logs/cts.log > /dev/null
+	$(RUN_OPENROAD) flow/lib/scan_clock.tcl 2>&1 | tee $(FLOW_BUILD)/logs/scan_clock.log > /dev/null
+	REPAIR_MODE=shift REPAIR_FROM=cts_tree REPAIR_TO=cts_shift $(RUN_OPENROAD) flow/lib/repair.tcl 2>&1 \
+	  | tee $(FLOW_BUILD)/logs/cts_shift.log > /dev/null
+	REPAIR_MODE=func REPAIR_FROM=cts_shift REPAIR_TO=cts $(RUN_OPENROAD) flow/lib/repair.tcl 2>&1 \
+	  | tee $(FLOW_BUILD)/logs/cts_func.log > /dev/null
+	@cat $(FLOW_BUILD)/reports/cts_tree_match.txt $(FLOW_BUILD)/reports/cts_macro_clocks.txt $(FLOW_BUILD)/reports/cts.txt
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+$(STAMPS)/global_route.hash: $(FLOW_BUILD)/cts.odb FORCE
+	@$(STAMP) $@ $< flow/lib/global_route.tcl $(BACK_SESSION)
+
+$(FLOW_BUILD)/global_route.odb: $(STAMPS)/global_route.hash
+	$(RUN_OPENROAD) flow/lib/global_route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/global_route.log > /dev/null
+	@cat $(FLOW_BUILD)/reports/congestion.txt $(FLOW_BUILD)/reports/global_route.txt
+
+$(STAMPS)/route.hash: $(FLOW_BUILD)/global_route.odb FORCE
+	@$(STAMP) $@ $< flow/lib/detail_route.tcl $(BACK_SESSION)
+
+$(FLOW_BUILD)/route.odb: $(STAMPS)/route.hash
+	$(RUN_OPENROAD) flow/lib/detail_route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/detail_route.log > /dev/null
+	@tail -3 $(FLOW_BUILD)/reports/route_drc.txt
+
+# Fill, the final database and DEF, then extraction and the routed timing at every corner and mode
+$(STAMPS)/final.hash: $(FLOW_BUILD)/route.odb FORCE
+	@$(STAMP) $@ $< flow/lib/finish.tcl $(BACK_SESSION)
+
+$(FLOW_BUILD)/final.odb: $(STAMPS)/final.hash
+	$(RUN_OPENROAD) flow/lib/finish.tcl 2>&1 | tee $(FLOW_BUILD)/logs/finish.log > /dev/null
+	@for corner in $(CORNERS); do for mode in func shift; do \
+	  FINAL_CORNER=$$corner FINAL_MODE=$$mode $(RUN_OPENROAD) flow/lib/final_timing.tcl 2>&1 \
+	    | tee $(FLOW_BUILD)/logs/final_timing_$${mode}_$$corner.log > /dev/null || exit 1; \
+	done; done
+	@cat $(FLOW_BUILD)/reports/final_timing_*.txt | grep -v '^ *$$' | head -40
+
+# GDS by KLayout from the final DEF, with the platform's layer map. The technology file names every LEF by
+# its absolute path, since KLayout reads them relative to the DEF. The macros have no layout.
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/lib/stream_gds.py
+	$(KLAYOUT) -zz -r flow/lib/stream_gds.py -rd def_file=$(FLOW_BUILD)/final.def -rd gds_file=$@.tmp \
+	  -rd top=$(FLOW_BLOCK) -rd platform=$(FLOW_HOME)/platforms/asap7 -rd allow_empty='fake.*' \
+	  2>&1 | tee $(FLOW_BUILD)/logs/gds.log
+	@mv $@.tmp $@
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+views: $(FLOW_BUILD)/final.gds $(VIEWS)/$(FLOW_BLOCK).lef $(foreach corner,$(CORNERS),$(VIEWS)/$(FLOW_BLOCK)_$(corner).lib) \
+  $(VIEWS)/scan_chains.txt $(VIEWS)/hold_repair.txt
+	cp $(FLOW_BUILD)/final.gds $(VIEWS)/$(FLOW_BLOCK).gds
+	cp $(SDC_FILES) $(VIEWS)/
+	@ls -l $(VIEWS)
+
+$(VIEWS)/$(FLOW_BLOCK).lef: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(VIEWS)
+	$(RUN_OPENROAD) flow/lib/views.tcl 2>&1 | tee $(FLOW_BUILD)/logs/views.log > /dev/null
+
+# One session a corner: with several corners loaded the fast view takes the slow clock-to-output
+$(VIEWS)/$(FLOW_BLOCK)_%.lib: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(VIEWS)
+	VIEW_CORNER=$* $(RUN_OPENROAD) flow/lib/timing_view.tcl 2>&1 | tee $(FLOW_BUILD)/logs/timing_view_$*.log > /dev/null
+
+$(VIEWS)/scan_chains.txt: $(FLOW_BUILD)/final.odb flow/lib/scan_view.tcl
+	@mkdir -p $(VIEWS)
+	$(RUN_OPENROAD) flow/lib/scan_view.tcl 2>&1 | tee $(FLOW_BUILD)/logs/scan_view.log > /dev/null
+
+$(VIEWS)/hold_repair.txt: $(FLOW_BUILD)/final.odb scripts/check_hold_buffers.tcl
+	@mkdir -p $(VIEWS)
+	CHECK_DB=$(FLOW_BUILD)/final.odb CHECK_REPORT=$@ $(RUN_OPENROAD) scripts/check_hold_buffers.tcl \
+	  > $(FLOW_BUILD)/logs/hold_repair.log 2>&1 || { grep '^FAIL' $(FLOW_BUILD)/logs/hold_repair.log; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Project checks on the final layout, and each on its bad case
+# ---------------------------------------------------------------------------
+
+check-clock-tree: $(FLOW_BUILD)/final.odb
+	@status=0; for corner in $(CORNERS); do \
+	  CHECK_DB=$< CHECK_SDC=flow/$(FLOW_BLOCK).func.sdc CHECK_CORNER=$$corner CHECK_SPEF=$(FLOW_BUILD)/final.spef \
+	    $(RUN_OPENROAD) scripts/check_clock_tree.tcl > $(FLOW_BUILD)/logs/check_clock_tree_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(SS|TT|FF|corner|FAIL|clock tree)' $(FLOW_BUILD)/logs/check_clock_tree_$$corner.log; \
+	done; exit $$status
+
+check-hold-buffers: $(VIEWS)/hold_repair.txt
+	@cat $<
+
+check-slvt: $(FLOW_BUILD)/final.odb
+	CHECK_DB=$< $(RUN_OPENROAD) scripts/check_slvt.tcl 2>&1 | tee $(FLOW_BUILD)/logs/check_slvt.log | grep -E '^(cells|PASS|FAIL)'
+	@grep -q '^PASS' $(FLOW_BUILD)/logs/check_slvt.log
+
+check-back: check-clock-tree check-hold-buffers check-slvt
+
+# Each check must fail on its bad case and name the miss
+check-back-bad:
+	@mkdir -p $(FLOW_BUILD)/logs
+	@if CHECK_DB=tests/cases/clock_tree_bad/clock_tree_bad.def CHECK_SDC=tests/cases/clock_tree_bad/clock_tree_bad.sdc \
+	    CHECK_CORNER=SS $(RUN_OPENROAD) scripts/check_clock_tree.tcl > $(FLOW_BUILD)/logs/check_clock_tree_bad.log 2>&1; then \
+	  echo "check_clock_tree passed a bad tree"; exit 1; fi
+	@for item in insertion skew crossing; do grep -q "^FAIL $$item" $(FLOW_BUILD)/logs/check_clock_tree_bad.log \
+	  || { echo "bad clock tree: no $$item failure"; exit 1; }; done
+	@if CHECK_DB=tests/cases/hold_buffers_bad/hold_buffers_bad.def CHECK_REPORT=$(FLOW_BUILD)/logs/hold_repair_bad.txt \
+	    $(RUN_OPENROAD) scripts/check_hold_buffers.tcl > $(FLOW_BUILD)/logs/check_hold_buffers_bad.log 2>&1; then \
+	  echo "check_hold_buffers passed a bad layout"; exit 1; fi
+	@grep -q '^FAIL share' $(FLOW_BUILD)/logs/check_hold_buffers_bad.log || { echo "bad hold buffers: no share failure"; exit 1; }
+	@if CHECK_DB=tests/cases/slvt_bad/slvt_bad.def $(RUN_OPENROAD) scripts/check_slvt.tcl \
+	    > $(FLOW_BUILD)/logs/check_slvt_bad.log 2>&1; then \
+	  echo "check_slvt passed a bad layout"; exit 1; fi
+	@grep -q '^FAIL slvt' $(FLOW_BUILD)/logs/check_slvt_bad.log || { echo "bad slvt: no slvt failure"; exit 1; }
+	@grep -h '^FAIL' $(FLOW_BUILD)/logs/check_clock_tree_bad.log $(FLOW_BUILD)/logs/check_hold_buffers_bad.log \
+	  $(FLOW_BUILD)/logs/check_slvt_bad.log
+	@echo "each back-end check failed on its bad case, as it must"
+
+# ---------------------------------------------------------------------------
+# Sign-off: everything from a clean checkout to GDS and the views, then the command and the project checks
+# ---------------------------------------------------------------------------
+
+signoff: views
+	signoff run signoff/$(FLOW_BLOCK).toml; status=$$?; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f $(BACK_MK) check-back check-back-bad || status=1; exit $$status
+
+endif

@@ -1,0 +1,46 @@
+# Clock tree stage: trees below the clock multiplexers, cfg_clk matched to core_clk, macro clock pins
+# hung on the register tree
+source flow/lib/common.tcl
+source flow/lib/corners.tcl
+source flow/lib/clock_tree.tcl
+source flow/$::env(FLOW_BLOCK)/back.tcl
+load_corner_stage place {ss SS}
+read_mode_sdc [dict get $mode_sdc func] 0
+set_dont_use $dont_use
+
+# The trees start from bare nets below the multiplexers, and the macro clock pins are left out of the
+# tree builder's sinks: it would give them a tree of their own, clocked well before the registers
+dict for {mux port} $clock_ports {
+  place_beside_port $mux $port $clock_mux_flavour
+}
+puts "clock gates to $clock_gate_cell: [size_clock_gates $clock_gate_cell]"
+set roots [clock_mux_nets $scan_domains]
+puts "clock roots [lmap net $roots { $net getName }]: [unbuffer_clock_nets $roots] buffers removed"
+set macro_clocks [detach_macro_clocks $roots]
+
+clock_tree_synthesis {*}$cts_args
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# cfg tree root delayed onto the core tree at the crossing registers
+lassign $matched_trees own_root reference_root
+set reference_pins {}
+set own_pins {}
+foreach pin [crossing_clock_pins {*}$crossing_clocks] {
+  set root [[lindex [tree_ancestors [[db_iterm $pin] getNet]] end] getName]
+  if {$root eq $reference_root} {
+    lappend reference_pins $pin
+  } elseif {$root eq $own_root} {
+    lappend own_pins $pin
+  }
+}
+match_tree_root $own_root $own_pins $reference_pins $tree_delay_cell $tree_delay_max \
+  $build/reports/cts_tree_match.txt
+
+attach_macro_clocks $macro_clocks $macro_clock_early_ps $macro_clock_radius_um $macro_clock_buffer \
+  $macro_clock_buffer_ps $build/reports/cts_macro_clocks.txt
+
+detailed_placement
+check_placement -verbose
+global_connect
+save_stage cts_tree

@@ -1,0 +1,16 @@
+# Final stage: fill, then the final database, DEF and netlist, then extracted parasitics
+source flow/lib/common.tcl
+source flow/$::env(FLOW_BLOCK)/back.tcl
+load_stage route 0
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# The database and DEF are written before extraction, which drops the router's patches
+save_stage final
+write_def $build/final.def
+write_verilog $build/final.v
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/final.spef

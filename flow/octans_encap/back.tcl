@@ -1,0 +1,48 @@
+# Octans-ENCAP settings after placement
+
+# Clock trees: SLVT throughout, BUFx16f on the trunk levels and BUFx12 at the leaves. On one placement,
+# at SS and with the late derate, an RVT tree of mixed sizes reached 540 ps of insertion, LVT BUFx12 428 ps
+# and SLVT BUFx12 373 ps; with the larger trunk buffers 336 ps midway between early and late.
+set cts_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set cts_args [list -root_buf BUFx24_ASAP7_75t_SL -tree_buf BUFx16f_ASAP7_75t_SL -buf_list $cts_buffers \
+  -sink_clustering_enable -repair_clock_nets]
+set clock_ports {u_core_clock_mux core_clk u_cfg_clock_mux cfg_clk u_tx_clock_mux tx_clk}
+set clock_mux_flavour SL
+set clock_gate_cell ICGx3_ASAP7_75t_SL
+# Macro clock pins lead their launch registers by about half the skew budget, which pays the macros'
+# 50 ps input hold and the read path, and leaves half the budget for the registers' own spread
+set macro_clock_early_ps 35
+# A radius that reaches the trunk levels, whose arrivals are early enough
+set macro_clock_radius_um 80
+# Each macro clock pin (25 fF) gets a buffer of its own, about 35 ps at SS
+set macro_clock_buffer BUFx16f_ASAP7_75t_SL
+set macro_clock_buffer_ps 35
+# The cfg tree is small and would be clocked well before the core tree, so its root gets delay
+# buffers until the core/cfg crossing registers in u_control are clocked together
+set matched_trees {cfg_clock core_clock}
+set crossing_clocks {core_clk cfg_clk}
+set tree_delay_cell BUFx4_ASAP7_75t_SL
+set tree_delay_max 16
+
+# Timing repair: the kit's hold cells, which the platform bars by name, are allowed for hold
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set setup_repair_args {-repair_tns 100}
+set hold_repair_args {-hold_margin 5 -max_buffer_percent 30}
+
+# Routing: signals on M2 to M7, with M1 left to the cells' pins
+set route_signal_layers {M2 M7}
+set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set route_end_iteration 64
+# The far banks' read data crosses the easternmost bank on M6
+set store_watch_macro u_store.u_bank5.u_macro
+set store_watch_layer M6
+
+# Fill after routing: plain fillers only, since decap cells placed over routed wires can break spacing
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# Shift clock distribution: repeaters on scan_clk towards each multiplexer, then delay on the branches
+# whose trees are early, judged on a sample of each tree's registers
+set scan_clock_buffer BUFx12_ASAP7_75t_SL
+set scan_clock_repeat_um 60
+set scan_clock_sample 400
+set scan_clock_delay_max 24
