@@ -23,15 +23,15 @@ been measured so far. Every open item is listed in `signoff/pending` with its fi
 | MAC line rate 100% under saturation | 100.00% | bench `workload`, bbbc713 |
 | descriptor to option area ready, at most 10 core cycles | 9 cycles, asserted in every bench run | `scripts/bench_assertions.sh`, 1df191c |
 | shift-state update in one cycle, no bubble between packets | no bubble: 7 cycles per 7-beat packet | bench `full_option`, bbbc713 |
-| setup at SS, 0.63 V, 100 C, 5% OCV | placed, ideal clocks: core_clk +1.3 ps, cfg_clk +241 ps, tx_clk +221 ps | `place-real-rtl`, 310e2c2 |
-| hold at SS, TT and FF | not measured yet (needs the clock trees) | |
-| insertion delay at most 350 ps, skew within 80 ps | trial trees only, not met: core_clk 376 ps and 108 ps at SS | `back-clock-tree` (trial) |
-| hold buffers under 8% of cell area | not measured yet | |
+| setup at SS, 0.63 V, 100 C, 5% OCV | placed, ideal clocks: core_clk +1.3 ps, cfg_clk +241 ps, tx_clk +221 ps; after the clock trees and repair (placement parasitics): core_clk -2.7 ps, cfg_clk +225 ps, tx_clk +237 ps | `place-real-rtl`, 310e2c2; `back-clock-tree`, RTL 5aac172 |
+| hold at SS, TT and FF | after the clock trees and repair: core_clk +24.6 ps at SS, -4.1 ps at TT and -29.6 ps at FF (one endpoint each); no routed figure | `back-clock-tree`, RTL 5aac172 |
+| insertion delay at most 350 ps, skew within 80 ps, core/cfg skew at crossings within 80 ps | core_clk 376 ps and 108.5 ps at SS (not met); cfg_clk 324 and 21 ps; tx_clk 206 and 59 ps; core/cfg at 605 crossing registers 37.6 ps | `back-clock-tree`, RTL 5aac172 |
+| hold buffers under 8% of cell area | 2.60% before routing (macro pins 0.08, shift 1.01, north inputs 0.96, rest 0.55) | `back-clock-tree`, RTL 5aac172 |
 | 16 scan chains within 10% | 16 chains of 717 to 718 flops, 2 lockup latches | `place-real-rtl`, 310e2c2 |
 | SLVT at most 28% of cells | 10.7% placed | `place-real-rtl`, 310e2c2 |
 | aspect ratio at least 3, long sides north and south | core 380.6 x 90.7 um, 4.20 | `place-real-rtl`, 310e2c2 |
 | starting utilization 48% | 47.7% of the placeable area at global placement | `place-real-rtl`, 310e2c2 |
-| signals on M1 to M7, supplies on M8 and M9 | set in the flow; not routed yet | |
+| signals on M1 to M7, supplies on M8 and M9 | set in the flow; global route did not converge in 30 minutes and was stopped | `back-global-route` |
 | static IR drop at most 3% per rail | not measured yet | |
 | mutants: 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | `signoff --only mutants`, bbbc713 |
 | coverage 90% of lines and branches | 99.78% of lines, 99.71% of branches | `signoff --only coverage`, bbbc713 |
