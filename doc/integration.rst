@@ -150,8 +150,10 @@ west half. The standard cells' power comes from the sustained workload on the fi
 Hand-off views
 --------------
 
-The Makefile builds the views below from a clean checkout and the installed tools. None of them
-has been built yet.
+``make views`` builds the views below into ``build/flow/views/`` from a clean checkout and the
+installed tools. None of them has been built yet, because the flow does not yet get past global
+routing; the scan chain description and the hold-repair report have been written from the
+placed and clock-tree databases only.
 
 .. list-table::
    :header-rows: 1

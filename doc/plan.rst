@@ -552,7 +552,7 @@ uncertainty is 3% of each period and the hold uncertainty 8 ps.
      - inside each domain, and between ``core_clk`` and ``cfg_clk`` at the crossing registers
 
 The SRAM figure is an estimate, because the macro has a typical view only and its delay is the
-same at every corner. It is also why 2 cycles of the descriptor budget are kept spare.
+same at every corner. It is also why a cycle of the descriptor budget is kept spare.
 
 Every port budget counts from the mean clock arrival at the registers, so the tree's insertion
 delay cancels and the time left inside the block is the period less the outside delay and the

@@ -28,7 +28,7 @@ been measured so far. Every open item is listed in `signoff/pending` with its fi
 | insertion delay at most 350 ps, skew within 80 ps, core/cfg skew at crossings within 80 ps | core_clk 376 ps and 108.5 ps at SS (not met); cfg_clk 324 and 21 ps; tx_clk 206 and 59 ps; core/cfg at 605 crossing registers 37.6 ps | `back-clock-tree`, RTL 5aac172 |
 | hold buffers under 8% of cell area | 2.60% before routing (macro pins 0.08, shift 1.01, north inputs 0.96, rest 0.55) | `back-clock-tree`, RTL 5aac172 |
 | 16 scan chains within 10% | 16 chains of 717 to 718 flops, 2 lockup latches | `place-real-rtl`, 310e2c2 |
-| SLVT at most 28% of cells | 10.7% placed | `place-real-rtl`, 310e2c2 |
+| SLVT at most 28% of cells | 10.7% placed, 12.6% after the clock trees and repair | `place-real-rtl`, 310e2c2; `back-clock-tree` |
 | aspect ratio at least 3, long sides north and south | core 380.6 x 90.7 um, 4.20 | `place-real-rtl`, 310e2c2 |
 | starting utilization 48% | 47.7% of the placeable area at global placement | `place-real-rtl`, 310e2c2 |
 | signals on M1 to M7, supplies on M8 and M9 | set in the flow; global route did not converge in 30 minutes and was stopped | `back-global-route` |
