@@ -294,6 +294,8 @@ def directed():
         "fp and xp. Formats: F0 (0x0100, 0x03, 1), F1 (0x0100, 0x03, 1), F2 (0x0200, 0x10, 1),",
         "F3 (0x0100, 0x85, 1, critical). The register stream also checks ID, PARAMS, STATUS,",
         "the format reset values, a commit to bank 6 and 7 (SLVERR), unmapped and write-only reads.",
+        "Templates 21 to 23 rank eight equal or nearly equal keys, and 60 more bad frames per source",
+        "take each error counter to 68.",
     ])
     rng = case.rng
 
@@ -347,6 +349,17 @@ def directed():
     }
     for index, keys in unsorted.items():
         case.load_template(index, template_rows([option(unsorted_rng, *key) for key in keys]))
+
+    # Eight equal keys of all ones or all zeros, so that every nibble compare of every template pair
+    # decides the order, and eight keys that differ only in their lowest nibble
+    tie_rng = random.Random(0x0C7A0102)
+    ties = {
+        21: [(0xFFFF, 0xFF, 1)] * 8,
+        22: [(0x0000, 0x00, 1)] * 8,
+        23: [(0xFFFF, 0xF0 + k, 1) for k in range(8)],
+    }
+    for index, keys in ties.items():
+        case.load_template(index, template_rows([option(tie_rng, *key) for key in keys]))
 
     # commits that must fail, then a row staged and read back
     case.write(REG_TABLE_ADDR, 0x600)
@@ -436,6 +449,19 @@ def directed():
     add("rank: option 0 after a 9-word option 1", Outer(6), 18, 0x0)
     add("rank: option 0 after an 8-word option 6", Outer(4), 19, 0x0)
     add("rank: option 0 after a 10-word option 4, critical metadata last", Outer(6), 20, 0x8)
+    add("rank: eight equal keys of all ones", Outer(4), 21, 0x0)
+    add("rank: eight equal keys of all zeros", Outer(6), 22, 0x0)
+    add("rank: keys equal above the lowest nibble (IPv4)", Outer(4), 23, 0x0)
+    add("rank: keys equal above the lowest nibble (IPv6)", Outer(6), 23, 0x0)
+
+    # enough bad frames on each source to carry bit 6 of its error counter
+    bad_kinds = [("version5", None, "version5"), ("offset", None, "offset"), ("IHL 4", "ihl4", None),
+                 ("Geneve header not bare", "geneve", None), ("1-beat frame", "short_one", None),
+                 ("version nibble differs", None, "version_swap")]
+    for number in range(120):
+        label, tweak, edit = bad_kinds[(number // 2) % len(bad_kinds)]
+        version = 6 if (number // 4) % 2 and tweak != "ihl4" else 4
+        add("bad: counter run, " + label, Outer(version), 1, 0x1, tweak, edit)
 
     for number, (label, outer, template, mask, tweak, edit) in enumerate(entries):
         result = case.add(("fp", "xp")[number % 2], label, outer, template, mask, tweak, edit)
