@@ -131,7 +131,6 @@ module octans_inserter #(
 
   // packet in the window
   logic [1:0]  option_beat;
-  logic [4:0]  option_lane;
   logic [2:0]  area_words;
   logic [1:0]  area_beats;
   logic [2:0]  hold_end;
@@ -265,7 +264,6 @@ module octans_inserter #(
   always_ff @(posedge clk) begin
     if (load_first) begin
       option_beat <= next_option_beat;
-      option_lane <= next_option_lane;
       area_words <= next_area_words;
       area_beats <= next_area_beats;
       hold_end <= next_hold_end;
@@ -361,9 +359,9 @@ module octans_inserter #(
     .area_load        (load_first),
     .area_advance     (issue && !before_option),
     .opt_area         (opt_area),
+    .load_lane        (next_option_lane),
     .current          (current),
     .previous         (previous),
-    .option_lane      (option_lane),
     .head_mask        (head_mask),
     .tail_words       (area_words),
     .head_lanes       (head_lanes),
