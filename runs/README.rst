@@ -74,3 +74,12 @@ with ideal clocks until the clock tree is built.
      - global route still removing overflow after 10 extra iterations
      - not run
      - 11,296 standard cells, hold buffers 2.60%, SLVT 12.6% of cells
+   * - `place-lane-fix <place-lane-fix.rst>`_
+     - b96af3a, 16 words, 75,021 cells
+     - detailed placement
+     - +2.6 (-49.8 on 1df191c before the lane fix)
+     - 0
+     - core_clk -5.8 with ideal clocks, not repaired
+     - not run
+     - not run
+     - 10,492 at scan insertion

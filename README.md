@@ -18,22 +18,22 @@ been measured so far. Every open item is listed in `signoff/pending` with its fi
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| about 50,000 cells, `OPT_WORDS` 16 to 24 nearest it | 71,689 cells at 16 words (76,479 at 20, 80,063 at 24): `OPT_WORDS` = 16, 43% above the plan | `opt-words`, 5aac172 |
+| about 50,000 cells, `OPT_WORDS` 16 to 24 nearest it | 71,689 cells at 16 words (76,479 at 20, 80,063 at 24): `OPT_WORDS` = 16; 75,021 cells on the latest RTL, 50% above the plan | `opt-words`, 5aac172; `place-lane-fix`, b96af3a |
 | full-option packet, 64-byte inner frame under IPv6, at most 8 cycles | 7.00 cycles (16-word area, 198 bytes) | bench `full_option`, bbbc713 |
 | MAC line rate 100% under saturation | 100.00% | bench `workload`, bbbc713 |
-| descriptor to option area ready, at most 10 core cycles | 9 cycles, asserted in every bench run | `scripts/bench_assertions.sh`, 1df191c |
+| descriptor to option area ready, at most 10 core cycles | 9 cycles, asserted in every bench run | `scripts/bench_assertions.sh`, b96af3a |
 | shift-state update in one cycle, no bubble between packets | no bubble: 7 cycles per 7-beat packet | bench `full_option`, bbbc713 |
-| setup at SS, 0.63 V, 100 C, 5% OCV | placed, ideal clocks: core_clk +1.3 ps, cfg_clk +241 ps, tx_clk +221 ps; after the clock trees and repair (placement parasitics): core_clk -2.7 ps, cfg_clk +225 ps, tx_clk +237 ps | `place-real-rtl`, 310e2c2; `back-clock-tree`, RTL 5aac172 |
+| setup at SS, 0.63 V, 100 C, 5% OCV | placed, ideal clocks: core_clk +2.6 ps, cfg_clk +203 ps, tx_clk +208 ps (`place-lane-fix`, b96af3a); earlier RTL placed at +1.3 ps; after the clock trees and repair (placement parasitics): core_clk -2.7 ps, cfg_clk +225 ps, tx_clk +237 ps | `place-real-rtl`, 310e2c2; `back-clock-tree`, RTL 5aac172 |
 | hold at SS, TT and FF | after the clock trees and repair: core_clk +24.6 ps at SS, -4.1 ps at TT and -29.6 ps at FF (one endpoint each); no routed figure | `back-clock-tree`, RTL 5aac172 |
 | insertion delay at most 350 ps, skew within 80 ps, core/cfg skew at crossings within 80 ps | core_clk 376 ps and 108.5 ps at SS (not met); cfg_clk 324 and 21 ps; tx_clk 206 and 59 ps; core/cfg at 605 crossing registers 37.6 ps | `back-clock-tree`, RTL 5aac172 |
 | hold buffers under 8% of cell area | 2.60% before routing (macro pins 0.08, shift 1.01, north inputs 0.96, rest 0.55) | `back-clock-tree`, RTL 5aac172 |
-| 16 scan chains within 10% | 16 chains of 717 to 718 flops, 2 lockup latches | `place-real-rtl`, 310e2c2 |
-| SLVT at most 28% of cells | 10.7% placed, 12.6% after the clock trees and repair | `place-real-rtl`, 310e2c2; `back-clock-tree` |
-| aspect ratio at least 3, long sides north and south | core 380.6 x 90.7 um, 4.20 | `place-real-rtl`, 310e2c2 |
-| starting utilization 48% | 47.7% of the placeable area at global placement | `place-real-rtl`, 310e2c2 |
+| 16 scan chains within 10% | 16 chains of 754 to 755 flops, 2 lockup latches; shift simulation passes on all 16 (on the earlier placement, 717 to 718) | `place-lane-fix`, b96af3a; `make check-scan` |
+| SLVT at most 28% of cells | 9.9% at synthesis, 12.6% after the clock trees and repair | `place-lane-fix`, b96af3a; `back-clock-tree` |
+| aspect ratio at least 3, long sides north and south | core 390.1 x 90.7 um, 4.30 | `place-lane-fix`, b96af3a |
+| starting utilization 48% | 47.7% of the placeable area at global placement | `place-lane-fix`, b96af3a |
 | signals on M1 to M7, supplies on M8 and M9 | set in the flow; global route did not converge in 30 minutes and was stopped | `back-global-route` |
 | static IR drop at most 3% per rail | not measured yet | |
-| mutants: 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | `signoff --only mutants`, bbbc713 |
+| mutants: 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 (the two survivors argued in `tb/README.rst`) | `signoff --only mutants`, ea73117 |
 | coverage 90% of lines and branches | 99.78% of lines, 99.71% of branches | `signoff --only coverage`, bbbc713 |
 | DRC, LVS, antennas, power, sign-off in both modes at three corners | not run yet | |
 
