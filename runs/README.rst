@@ -83,3 +83,12 @@ with ideal clocks until the clock tree is built.
      - not run
      - not run
      - 10,492 at scan insertion
+   * - `back-congestion <back-congestion.rst>`_
+     - shortened core paths, 16 words, 81,748 instances after the trees
+     - clock trees and repair (``build/flow_r2/cts.odb``); global route with 5 extra iterations
+     - -5.0 at SS after the tree and repair (-49.8 placed)
+     - -13.2
+     - core_clk +17.4 at SS, +4.2 at FF
+     - 5,103 with 0.25 on every layer, 1,077 with the adjustment by layer, nearly all in the merge unit; placed routability-driven, 1
+     - not run
+     - 21,219 design area, 61% utilization

@@ -4,7 +4,9 @@ source flow/lib/scan.tcl
 load_stage floorplan
 set_dont_use $dont_use
 
-global_placement -density $place_density {*}$global_place_args
+# Routability-driven: the merge unit's wiring overflowed global route, though its cells were no denser than the
+# frame logic's. Inflating the cells in congested bins took the placed overflow from 806 to 1, for 12% more wire.
+global_placement -density $place_density -routability_driven {*}$global_place_args
 
 # The legalizer takes every blockage that is not soft as full, so the half-density channels would push their
 # cells out past the macros. Global placement has spread them at the channel density, so from here the channels

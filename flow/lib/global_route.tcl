@@ -13,7 +13,7 @@ foreach {layer adjustment} $route_layer_adjustments {
 }
 
 pin_access
-global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion_drc.rpt -verbose
+global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $build/reports/congestion_drc.rpt -verbose
 
 # Nets over the easternmost template bank on M6, against the tracks there
 proc store_crossing {file_name} {

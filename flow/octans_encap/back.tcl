@@ -31,7 +31,12 @@ set hold_repair_args {-hold_margin 5 -max_buffer_percent 30}
 
 # Routing: signals on M2 to M7, with M1 left to the cells' pins
 set route_signal_layers {M2 M7}
-set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# Capacity that global route leaves to the detailed router, by layer. M2 to M4 carry the pin access and the
+# power grid's via stacks, M5 to M7 only through wires, so the upper layers keep back less.
+set route_layer_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
+# Extra iterations in each round. With overflow left after a round, the router takes the spacing rule off one
+# clock trunk net and starts another (GRT-0273), so a run that cannot converge goes on for hours.
+set route_congestion_iterations 30
 set route_end_iteration 64
 # The far banks' read data crosses the easternmost bank on M6
 set store_watch_macro u_store.u_bank5.u_macro
