@@ -9,8 +9,8 @@ way.
 
 The tests named below are the testbench's runs (``+test=NAME``), the project's own scripts in
 ``scripts/`` and the flow's runs and checks. The bench runs, the scripts and the floorplan check
-pass in CI. The global-route congestion map and the hold-buffer report need a routed run, which
-has not been made yet.
+pass in CI. The congestion map and the hold-buffer report come from runs after the clock trees;
+no run has been routed in detail yet.
 
 Plan
 ----
@@ -128,7 +128,8 @@ Plan
        the macro clocks are early within the 80 ps skew, and write data and address reach all
        six SRAMs through one trunk. The HB delay cells are allowed. The 8% is split by class:
        macro pins 2.5%, shift 3%, north inputs 1%, the rest 1%.
-     - the hold-buffer report by domain pair and mode on each routed run (not run yet)
+     - the hold-buffer report by domain pair and mode (``scripts/check_hold_buffers.tcl``): 2.60% of
+       cell area after the clock trees and repair, before routing (``runs/back-clock-tree.rst``)
    * - R12
      - A Geneve header that is not bare is seen only in beats 1 to 3, after beat 0 has left with
        its IP fields edited, so the frame cannot leave unmodified.
@@ -145,9 +146,12 @@ Plan
    * - R14
      - About 900 nets cross the easternmost SRAM on M6, about 70% of its tracks.
      - minor
-     - None yet. Global route decides, and the fallback is two groups of three SRAMs on either
-       side of the merge unit.
-     - the global-route congestion map of the first placed run (not run yet)
+     - Global route decides, and the fallback is two groups of three SRAMs on either side of the
+       merge unit. The first congestion map found 724 nets crossing the easternmost bank on M6,
+       against 1,312 tracks, and its overflow there fell from 355 to 18 with per-layer route
+       adjustments, so the order is kept for now.
+     - the global-route congestion map after the clock trees (``runs/back-congestion.rst``);
+       global route has not yet converged, so the fallback is not yet ruled out
 
 Resets
 ------

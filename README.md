@@ -31,7 +31,7 @@ been measured so far. Every open item is listed in `signoff/pending` with its fi
 | SLVT at most 28% of cells | 9.9% at synthesis, 12.6% after the clock trees and repair | `place-lane-fix`, b96af3a; `back-clock-tree` |
 | aspect ratio at least 3, long sides north and south | core 390.1 x 90.7 um, 4.30 | `place-lane-fix`, b96af3a |
 | starting utilization 48% | 47.7% of the placeable area at global placement | `place-lane-fix`, b96af3a |
-| signals on M1 to M7, supplies on M8 and M9 | set in the flow; global route did not converge in 30 minutes and was stopped | `back-global-route` |
+| signals on M1 to M7, supplies on M8 and M9 | set in the flow; global route after the clock trees has not converged: overflow 1,077 with per-layer adjustments, 1 on a routability-driven placement before the trees | `back-global-route`, `back-congestion` |
 | static IR drop at most 3% per rail | not measured yet | |
 | mutants: 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 (the two survivors argued in `tb/README.rst`) | `signoff --only mutants`, ea73117 |
 | coverage 90% of lines and branches | 99.78% of lines, 99.71% of branches | `signoff --only coverage`, bbbc713 |
