@@ -92,3 +92,12 @@ with ideal clocks until the clock tree is built.
      - 5,103 with 0.25 on every layer, 1,077 with the adjustment by layer, nearly all in the merge unit; placed routability-driven, 1
      - not run
      - 21,219 design area, 61% utilization
+   * - `place-routability <place-lane-fix.rst>`_
+     - b96af3a, 16 words, routability-driven global placement
+     - detailed placement
+     - -0.9 (one endpoint)
+     - -0.9
+     - core_clk -5.8 with ideal clocks, not repaired
+     - not run
+     - not run
+     - 10,492 at scan insertion

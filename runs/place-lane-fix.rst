@@ -58,3 +58,12 @@ field capture at +2.8 ps. The new load path of the area register has +17.5 ps; i
 (``start_next``) goes through about ten buffer levels over the 512 area bits. All three are within
 the clock tree's likely cost and are the next timing work. The clock tree, routing and hold repair
 were not run on this placement.
+
+Routability-driven global placement
+-----------------------------------
+
+After the congestion runs (`the congestion record <back-congestion.rst>`_) global placement became
+routability-driven. The same RTL (b96af3a) placed that way (``build/flow_r4``) gave core_clk
+-0.9 ps on one endpoint (TNS -0.9 ps), cfg_clk +244.0 ps and tx_clk +204.5 ps, against +2.6 ps
+wirelength-driven. Utilization at global placement and the scan chains are unchanged. Its global
+route was not run.
