@@ -23,7 +23,7 @@ been measured so far. Every open item is listed in `signoff/pending` with its fi
 | MAC line rate 100% under saturation | 100.00% | bench `workload`, bbbc713 |
 | descriptor to option area ready, at most 10 core cycles | 9 cycles, asserted in every bench run | `scripts/bench_assertions.sh`, b96af3a |
 | shift-state update in one cycle, no bubble between packets | no bubble: 7 cycles per 7-beat packet | bench `full_option`, bbbc713 |
-| setup at SS, 0.63 V, 100 C, 5% OCV | placed, ideal clocks, routability-driven: core_clk -0.9 ps on one endpoint, cfg_clk +244 ps, tx_clk +205 ps (`place-routability`, c75d11c); wirelength-driven +2.6 ps (`place-lane-fix`, b96af3a); after the clock trees and repair (placement parasitics): core_clk -2.7 ps, cfg_clk +225 ps, tx_clk +237 ps | `place-real-rtl`, 310e2c2; `back-clock-tree`, RTL 5aac172 |
+| setup at SS, 0.63 V, 100 C, 5% OCV | placed, ideal clocks, routability-driven: core_clk -0.9 ps on one endpoint, cfg_clk +244 ps, tx_clk +205 ps (`place-routability`, flow 55818ff, RTL b96af3a); wirelength-driven +2.6 ps (`place-lane-fix`, b96af3a); after the clock trees and repair (placement parasitics): core_clk -2.7 ps, cfg_clk +225 ps, tx_clk +237 ps | `place-real-rtl`, 310e2c2; `back-clock-tree`, RTL 5aac172 |
 | hold at SS, TT and FF | after the clock trees and repair: core_clk +24.6 ps at SS, -4.1 ps at TT and -29.6 ps at FF (one endpoint each); no routed figure | `back-clock-tree`, RTL 5aac172 |
 | insertion delay at most 350 ps, skew within 80 ps, core/cfg skew at crossings within 80 ps | core_clk 376 ps and 108.5 ps at SS (not met); cfg_clk 324 and 21 ps; tx_clk 206 and 59 ps; core/cfg at 605 crossing registers 37.6 ps | `back-clock-tree`, RTL 5aac172 |
 | hold buffers under 8% of cell area | 2.60% before routing (macro pins 0.08, shift 1.01, north inputs 0.96, rest 0.55) | `back-clock-tree`, RTL 5aac172 |
