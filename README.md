@@ -9,7 +9,7 @@ four 64x64 two-clock register files, a 1.0625 GHz core clock, and is signed off 
 
 ![Placed octans_encap: six SRAMs in three pairs at the west, the merge unit, ingress and inserter, and the four FIFO macros at the east](runs/octans_encap_placed.png)
 
-The placed design (run `place-real-rtl`, commit 310e2c2): the template store's three SRAM pairs
+The placed design (run `place-lane-fix`, commit b96af3a): the template store's three SRAM pairs
 on the west, then the merge unit (red), ingress (green, under the north frame pins) and inserter
 (purple), and the egress FIFO macros at the east with the tx output stage below them.
 
