@@ -3,6 +3,13 @@ source flow/lib/common.tcl
 source flow/$::env(FLOW_BLOCK)/back.tcl
 load_stage route 0
 
+# Plain fillers only, since decap cells placed over routed wires can break spacing. A filler takes the
+# implant of its neighbours, so each flavour in use gives its own (DPL-0050 otherwise).
+set fill_cells {}
+foreach vt $vt_list {
+  set suffix [dict get {RVT R LVT L SLVT SL} $vt]
+  lappend fill_cells FILLER_ASAP7_75t_$suffix FILLERxp5_ASAP7_75t_$suffix
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
