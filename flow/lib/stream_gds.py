@@ -49,4 +49,7 @@ if vias == 0:
     errors += 1
 if errors:
     sys.exit(1)
-result.write(gds_file)
+# The file name may end in .tmp, so the format is named
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+result.write(gds_file, save_options)
