@@ -102,6 +102,24 @@ proc sources {net} {
   return [lsort [dict keys $found]]
 }
 
+# Clock domains of a macro's clock pins (clk, or wclk and rclk), by the pin name's first letter
+set macro_domains {}
+proc macro_clock_domains {macro} {
+  global macro_domains
+  set name [$macro getName]
+  if {![dict exists $macro_domains $name]} {
+    set clocks {}
+    foreach candidate [$macro getITerms] {
+      set pin [[$candidate getMTerm] getName]
+      if {![string match *clk $pin] || [$candidate getNet] eq "NULL"} continue
+      set domain [clock_pin_domain $candidate]
+      if {$domain ne "unclocked"} { dict set clocks [string index $pin 0] $domain }
+    }
+    dict set macro_domains $name $clocks
+  }
+  return [dict get $macro_domains $name]
+}
+
 # Every hold buffer, classified where its chain ends
 set cell_area 0.0
 set hold {}
@@ -130,12 +148,7 @@ foreach inst $hold {
     set pin [[$end getMTerm] getName]
     if {[[$target getMaster] isBlock]} {
       set class macro
-      set clocks {}
-      foreach candidate [$target getITerms] {
-        if {[$candidate getNet] ne "NULL" && [clock_pin_domain $candidate] ne "unclocked"} {
-          dict set clocks [string index [[$candidate getMTerm] getName] 0] [clock_pin_domain $candidate]
-        }
-      }
+      set clocks [macro_clock_domains $target]
       set key [string index $pin 0]
       set capture [expr {[dict exists $clocks $key] ? [dict get $clocks $key] : [lindex [dict values $clocks] 0]}]
     } elseif {[$target findITerm CLK] ne "NULL"} {
