@@ -155,8 +155,9 @@ proc pick_tree_net {candidates x y radius_um target} {
 
 # Hang each macro clock pin on the register tree through a buffer of its own beside the pin, since the
 # pin's 25 fF would slow a leaf. The buffer's input goes on the tree net, within radius_um, whose arrival
-# makes the macro lead its launch registers by early_ps; the best of three tries is kept.
-proc attach_macro_clocks {pins early_ps radius_um buffer_cell buffer_delay_ps report_file} {
+# makes the macro lead its launch registers by early_ps; the best of three tries is kept. The tree nets
+# lie about 25 ps apart, so a macro that leads by delay_ps too much then gets delay cells.
+proc attach_macro_clocks {pins early_ps radius_um buffer_cell buffer_delay_ps delay_cell delay_ps report_file} {
   global dbu
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -226,6 +227,25 @@ proc attach_macro_clocks {pins early_ps radius_um buffer_cell buffer_delay_ps re
     [$buffer findITerm A] connect [lindex [dict get $best $pin] 0]
   }
   estimate_parasitics -placement
+
+  # A macro that still leads by more than delay_ps over early_ps gets delay cells in front of its buffer
+  set delays 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set changed 0
+    foreach entry $attached {
+      lassign $entry iterm buffer target root_net x y
+      set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      if {$target - [clock_arrival $pin] < $delay_ps} continue
+      set name macro_clock_delay_$delays
+      add_buffer [[$buffer findITerm A] getNet] [list [$buffer findITerm A]] $delay_cell [expr {$x / double($dbu)}] \
+        [expr {$y / double($dbu)}] $name
+      [$block findNet ${name}_net] setSigType CLOCK
+      incr delays
+      incr changed
+    }
+    if {!$changed} break
+    estimate_parasitics -placement
+  }
 
   set report [open $report_file w]
   puts $report [format "%-36s %-34s %12s %9s %9s" pin tree_net registers_ps macro_ps early_ps]
@@ -479,4 +499,216 @@ proc distribute_scan_clock {port_name muxes buffer_cell repeat_um} {
       }
     }
   }
+}
+
+# Clock buffers below a root net, through clock gates, each with the gate (or root) whose branch it is on
+proc branch_buffers {root_net} {
+  set found {}
+  set work [list [list $root_net [$root_net getName]]]
+  while {[llength $work]} {
+    set work [lassign $work item]
+    lassign $item net branch
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} continue
+        lappend found [list $inst $branch]
+        lappend work [list $output $branch]
+      } elseif {[string match ICG* $master]} {
+        set output [[$inst findITerm GCLK] getNet]
+        if {$output ne "NULL"} { lappend work [list $output [$inst getName]] }
+      }
+    }
+  }
+  return $found
+}
+
+# Register clock pins on a net, by name
+proc net_register_clocks {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend pins [[$iterm getInst] getName]/CLK
+    }
+  }
+  return $pins
+}
+
+# Register clock pins below a tree net, through buffers and clock gates
+proc subtree_register_clocks {net} {
+  set pins {}
+  set work [list $net]
+  while {[llength $work]} {
+    set work [lassign $work net]
+    lappend pins {*}[net_register_clocks $net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        set output [[$inst findITerm GCLK] getNet]
+      } else {
+        continue
+      }
+      if {$output ne "NULL"} { lappend work $output }
+    }
+  }
+  return $pins
+}
+
+# Clock gates below a root net, each with the gate (or root) whose branch it is on
+proc branch_gates {root_net} {
+  set found {}
+  set work [list [list $root_net [$root_net getName]]]
+  while {[llength $work]} {
+    set work [lassign $work item]
+    lassign $item net branch
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend work [list $output $branch] }
+      } elseif {[string match ICG* $master]} {
+        lappend found [list $inst $branch]
+        set output [[$inst findITerm GCLK] getNet]
+        if {$output ne "NULL"} { lappend work [list $output [$inst getName]] }
+      }
+    }
+  }
+  return $found
+}
+
+# Buffer of a branch within radius_um of x y whose output arrival lies at or below target, nearest the target
+proc earlier_buffer {outputs branch exclude x y radius_um target taken} {
+  global dbu
+  set best ""
+  dict for {name candidate} $outputs {
+    lassign $candidate inst candidate_branch at
+    if {$candidate_branch ne $branch || $name in $exclude || [string match macro_clock_* $name] || [string match leaf_delay_* $name]} continue
+    if {$at > $target || ([dict exists $taken $name] && [dict get $taken $name] >= 2)} continue
+    lassign [$inst getLocation] cx cy
+    set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
+    if {$distance > $radius_um} continue
+    set score [expr {$target - $at + 0.3 * $distance}]
+    if {$best eq "" || $score < [lindex $best 1]} { set best [list $inst $score] }
+  }
+  return [lindex $best 0]
+}
+
+# The tree builder balances by levels and leaves the far ends of a long, flat core late. Clock gates and
+# then leaf buffers whose registers are clocked after late_ps move onto an earlier buffer of their own
+# branch within radius_um; leaf buffers whose registers are all clocked before early_ps get a delay cell.
+# The passes after the one with the least spread of the registers' arrivals (lateness past late_ps counting
+# twice) are undone.
+proc balance_leaves {root_net late_ps early_ps radius_um delay_cell passes report_file} {
+  global dbu
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set report [open $report_file w]
+  puts $report [format "%-5s %-40s %-8s %9s %9s  %s" pass node action first_ps last_ps "new driver"]
+  set added 0
+  estimate_parasitics -placement
+  set best_score [tree_score $root_net $late_ps]
+  set best_pass 0
+  set passes_undo {}
+  puts $report [format "start score %.1f" $best_score]
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    estimate_parasitics -placement
+    set outputs {}
+    set nodes {}
+    foreach entry [branch_buffers $root_net] {
+      lassign $entry inst branch
+      dict set outputs [$inst getName] [list $inst $branch [clock_arrival [$inst getName]/Y]]
+      if {[llength [net_register_clocks [[$inst findITerm Y] getNet]]]} {
+        lappend nodes [list $inst $branch A Y]
+      }
+    }
+    set nodes [concat [lmap entry [branch_gates $root_net] { list {*}$entry CLK GCLK }] $nodes]
+    set taken {}
+    set changed 0
+    set undo {}
+    foreach entry $nodes {
+      lassign $entry node branch input_pin output_pin
+      set registers [subtree_register_clocks [[$node findITerm $output_pin] getNet]]
+      if {![llength $registers]} continue
+      set arrivals [lsort -real [lmap pin $registers { clock_arrival $pin }]]
+      set first [lindex $arrivals 0]
+      set last [lindex $arrivals end]
+      lassign [$node getLocation] x y
+      set input [[$node findITerm $input_pin] getNet]
+      set driver [net_driver $input]
+      if {$driver eq "NULL"} continue
+      set driver_at [clock_arrival [[$driver getInst] getName]/Y]
+      if {$last > $late_ps} {
+        set target [expr {$driver_at - ($last - $late_ps) - 3.0}]
+        if {$first - ($last - $late_ps) < $early_ps} {
+          puts $report [format "%-5d %-40s %-8s %9.1f %9.1f  %s" $pass [$node getName] late $first $last "too wide to move"]
+          continue
+        }
+        set new_driver [earlier_buffer $outputs $branch [list [$node getName] [[$driver getInst] getName]] \
+          $x $y $radius_um $target $taken]
+        if {$new_driver eq ""} {
+          puts $report [format "%-5d %-40s %-8s %9.1f %9.1f  %s" $pass [$node getName] late $first $last "none within reach"]
+          continue
+        }
+        dict incr taken [$new_driver getName]
+        lappend undo [list move [$node findITerm $input_pin] $input]
+        [$node findITerm $input_pin] disconnect
+        [$node findITerm $input_pin] connect [[$new_driver findITerm Y] getNet]
+        puts $report [format "%-5d %-40s %-8s %9.1f %9.1f  %s" $pass [$node getName] moved $first $last [$new_driver getName]]
+        incr changed
+      } elseif {$input_pin eq "A" && $last < $early_ps} {
+        set name leaf_delay_${added}
+        add_buffer $input [list [$node findITerm A]] $delay_cell [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $name
+        [$block findNet ${name}_net] setSigType CLOCK
+        lappend undo [list delay [$node findITerm A] $input $name]
+        puts $report [format "%-5d %-40s %-8s %9.1f %9.1f  %s" $pass [$node getName] delayed $first $last $name]
+        incr added
+        incr changed
+      }
+    }
+    if {!$changed} break
+    estimate_parasitics -placement
+    set score [tree_score $root_net $late_ps]
+    puts $report [format "pass %d score %.1f" $pass $score]
+    lappend passes_undo $undo
+    if {$score < $best_score} {
+      set best_score $score
+      set best_pass $pass
+    }
+  }
+
+  # Back to the pass with the best score
+  for {set pass [llength $passes_undo]} {$pass > $best_pass} {incr pass -1} {
+    foreach action [lreverse [lindex $passes_undo [expr {$pass - 1}]]] {
+      lassign $action kind iterm net name
+      $iterm disconnect
+      $iterm connect $net
+      if {$kind eq "delay"} {
+        set output [$block findNet ${name}_net]
+        odb::dbInst_destroy [$block findInst $name]
+        odb::dbNet_destroy $output
+        incr added -1
+      }
+    }
+    puts $report "pass $pass undone"
+  }
+  estimate_parasitics -placement
+  close $report
+  return $added
+}
+
+# Spread of the register arrivals below a root, plus twice their lateness past late_ps
+proc tree_score {root_net late_ps} {
+  set arrivals [lsort -real [lmap pin [subtree_register_clocks $root_net] { clock_arrival $pin }]]
+  set first [lindex $arrivals 0]
+  set last [lindex $arrivals end]
+  return [expr {$last - $first + 2.0 * max(0.0, $last - $late_ps)}]
 }

@@ -22,6 +22,10 @@ clock_tree_synthesis {*}$cts_args
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Late and early leaves of the core tree
+set core_root [[ord::get_db_block] findNet [lindex $balanced_tree 0]]
+puts "leaf delay cells: [balance_leaves $core_root {*}[lrange $balanced_tree 1 end] $build/reports/cts_balance.txt]"
+
 # cfg tree root delayed onto the core tree at the crossing registers
 lassign $matched_trees own_root reference_root
 set reference_pins {}
@@ -38,7 +42,7 @@ match_tree_root $own_root $own_pins $reference_pins $tree_delay_cell $tree_delay
   $build/reports/cts_tree_match.txt
 
 attach_macro_clocks $macro_clocks $macro_clock_early_ps $macro_clock_radius_um $macro_clock_buffer \
-  $macro_clock_buffer_ps $build/reports/cts_macro_clocks.txt
+  $macro_clock_buffer_ps $tree_delay_cell $macro_clock_delay_ps $build/reports/cts_macro_clocks.txt
 
 detailed_placement
 check_placement -verbose

@@ -9,6 +9,11 @@ set cts_args [list -root_buf BUFx24_ASAP7_75t_SL -tree_buf BUFx16f_ASAP7_75t_SL 
 set clock_ports {u_core_clock_mux core_clk u_cfg_clock_mux cfg_clk u_tx_clock_mux tx_clk}
 set clock_mux_flavour SL
 set clock_gate_cell ICGx3_ASAP7_75t_SL
+# The tree builder leaves the far ends of the 390 um core about 100 ps apart. Leaf buffers and clock gates
+# clocked after 330 ps move onto an earlier buffer of their branch within 120 um, and leaves clocked before
+# 285 ps get a delay cell, in up to four passes (root, late, early, radius, delay cell, passes).
+# A late limit of 325 ps did not settle: 475 delay cells and 383 ps.
+set balanced_tree {core_clock 330 285 120 BUFx4_ASAP7_75t_SL 4}
 # Macro clock pins lead their launch registers by about half the skew budget, which pays the macros'
 # 50 ps input hold and the read path, and leaves half the budget for the registers' own spread
 set macro_clock_early_ps 35
@@ -17,6 +22,8 @@ set macro_clock_radius_um 80
 # Each macro clock pin (25 fF) gets a buffer of its own, about 35 ps at SS
 set macro_clock_buffer BUFx16f_ASAP7_75t_SL
 set macro_clock_buffer_ps 35
+# A BUFx4 delay cell adds about 15 ps at SS
+set macro_clock_delay_ps 10
 # The cfg tree is small and would be clocked well before the core tree, so its root gets delay
 # buffers until the core/cfg crossing registers in u_control are clocked together
 set matched_trees {cfg_clock core_clock}
@@ -41,9 +48,6 @@ set route_end_iteration 64
 # The far banks' read data crosses the easternmost bank on M6
 set store_watch_macro u_store.u_bank5.u_macro
 set store_watch_layer M6
-
-# Fill after routing: plain fillers only, since decap cells placed over routed wires can break spacing
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # Shift clock distribution: repeaters on scan_clk towards each multiplexer, then delay on the branches
 # whose trees are early, judged on a sample of each tree's registers
