@@ -3,11 +3,11 @@
 SIGNOFF_CONFIG := signoff/octans_encap.toml
 SIGNOFF_BUILD := build/signoff
 
-.PHONY: test ci model model-test cases-current bench bench-mutants reset-fanout four-state \
-        bench-assertions print-test-targets
+.PHONY: test ci model model-test cases-current bench reset-fanout four-state \
+        bench-assertions bench-signoff print-test-targets
 
 # The project's test command: what CI runs on every landing
-TEST_TARGETS := model-test cases-current reset-fanout four-state bench-assertions bench-mutants \
+TEST_TARGETS := model-test cases-current reset-fanout four-state bench-assertions bench-signoff \
                 ci-flow check-floorplan-bad
 
 test: $(TEST_TARGETS)
@@ -51,6 +51,7 @@ bench-assertions:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_BUILD)/bench
 
-bench-mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_BUILD)/bench_mutants
+# Mutants and coverage of the frozen RTL
+bench-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_BUILD)/bench_signoff
 

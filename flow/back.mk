@@ -144,7 +144,10 @@ check-back-bad:
 # ---------------------------------------------------------------------------
 
 signoff: views
-	signoff run signoff/$(FLOW_BLOCK).toml; status=$$?; \
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f $(BACK_MK) check-back check-back-bad || status=1; exit $$status
+	@status=0; signoff run signoff/$(FLOW_BLOCK).toml || status=1; \
+	for target in check-back check-back-bad check-floorplan check-scan four-state; do \
+	  echo "=== $$target"; \
+	  $(MAKE) --no-print-directory $$target SCAN_DB=$(FLOW_BUILD)/final.odb || { echo "FAILED: $$target"; status=1; }; \
+	done; exit $$status
 
 endif

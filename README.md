@@ -47,7 +47,7 @@ The test command, which CI runs on every landing:
     make test
 
 It runs the model's self-test, checks that the committed cases are the generator's, the reset
-fan-out and four-state checks, `signoff run --only lock,design,bench,mutants`, the flow through
+fan-out and four-state checks, `signoff run --only lock,design,bench,mutants,coverage`, the flow through
 global placement with its constraint checks and the floorplan check, and `signoff run --early` on
 the placed database.
 
