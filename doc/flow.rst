@@ -182,10 +182,39 @@ edge and layers, tx pins over at least 30 um, macro orientation, signal layers M
 wires only on M1, M2, M8 and M9, and 16 chains within 10% of each other that change domain only at a
 lockup latch. Chains are traced through the buffers and inverters that repair puts on their nets.
 
-Not yet in the flow
--------------------
+After placement
+---------------
 
-Clock tree synthesis, hold repair, routing and the hand-off views are the stages after placement,
-and start from ``build/flow/place.odb``. A stage that times the design should call
-``read_flow_sdc``, which sets up both scenes. ``flow/octans_encap/clock.tcl`` holds the clock
-settings that they will use.
+The stages after placement start from ``build/flow/place.odb`` and are driven by
+``flow/back.mk``. Each time one mode in a session of its own, at SS, TT and FF together, from
+``flow/lib/corners.tcl``.
+
+Clock trees (``make cts``). The clock multiplexers are placed beside their clock ports and fixed,
+every clock gate becomes an ICGx3 in SLVT, and the tree builder starts from bare nets below the
+multiplexers with the macros' clock pins taken off. The tree builder balances by levels, and on a
+core 390 um long it leaves the far ends about 100 ps apart, so ``balance_leaves`` then moves late
+leaf buffers and clock gates onto an earlier buffer of their own branch and puts a delay cell in
+front of early leaves. It keeps the pass with the least spread and undoes the rest. The cfg tree's
+root then gets delay buffers until the core/cfg crossing registers are clocked together, and each
+macro clock pin is hung on the register tree through a buffer of its own, at the tree net that
+makes it lead its launch registers by 35 ps, with delay cells where the nearest net leads too
+far. ``flow/lib/scan_clock.tcl`` then buffers scan_clk to the three multiplexers and matches the
+branches. Hold repair follows in shift, then setup and hold repair in func, with the HB delay
+cells allowed.
+
+Routing (``make global_route``, ``make detail_route``). Global route uses per-layer capacity
+adjustments (M2 0.3, M3 0.25, M4 0.2, M5 to M7 0.1), reports the nets over the easternmost
+template bank on M6 (review finding R14), and repairs with route parasitics. ASAP7 states no
+antenna rules, so the antenna checks find nothing and no diode is placed. Signals route on M2 to
+M7 and clocks on M5 to M7.
+
+Final database and views (``make final``, ``make gds``, ``make views``). Fillers of every
+threshold flavour in use fill the rows, and the database and DEF are written before extraction.
+Timing with the extracted parasitics is reported for each mode and corner. KLayout streams the
+GDS from the DEF and the kit's cell layouts; the macros have no layout and stay black boxes. The
+views are the abstract LEF, the netlist, the SPEF, one Liberty view for each corner (each written
+in a session of its own), the SDC files, the scan chain description and the hold-repair report.
+
+``make signoff`` builds all of that from a clean checkout and then runs ``signoff run`` and the
+project's own checks: clock insertion and skew, hold-buffer share, SLVT share, the floorplan and
+scan checks and the shift simulation on the final database, and the four-state simulation.

@@ -34,11 +34,18 @@ been measured so far. Every open item is listed in `signoff/pending` with its fi
 | signals on M1 to M7, supplies on M8 and M9 | set in the flow; global route after the clock trees has not converged: overflow 1,077 with per-layer adjustments, 1 on a routability-driven placement before the trees | `back-global-route`, `back-congestion` |
 | static IR drop at most 3% per rail | not measured yet | |
 | mutants: 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 (the two survivors argued in `tb/README.rst`) | `signoff --only mutants`, ea73117 |
-| coverage 90% of lines and branches | 99.78% of lines, 99.71% of branches | `signoff --only coverage`, bbbc713 |
+| coverage 90% of lines and branches | 99.79% of lines, 99.70% of branches; in CI (`make bench-signoff`) | `signoff --only coverage`, dacc984 (RTL b96af3a) |
 | DRC, LVS, antennas, power, sign-off in both modes at three corners | not run yet | |
 
 Timing through the SRAMs rests on their typical-only Liberty views with a 10% derate, so every
 setup figure above is an estimate.
+
+## RTL freeze
+
+The RTL is frozen at commit b96af3a (`OPT_WORDS` = 16, 75,021 cells at synthesis). Coverage is
+checked in CI from then on. The outline that 48% starting utilization gives on this netlist is in
+`runs/outline.rst`: core 390.096 x 90.720 um, die 398.736 x 99.360 um (39,618.4 um2). A later RTL
+change needs a reason from a report, a review finding or a failing test.
 
 ## Using the repository
 
