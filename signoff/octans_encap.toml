@@ -2,6 +2,8 @@
 include = "signoff/octans_encap.limits.toml"
 design = "design.json"
 patience = 4
+# cfg_clk is divided from the core PLL and edge-aligned with core_clk (2:1), and the SDC times them together
+related_clocks = [["cfg_clk", "core_clk"]]
 
 [files]
 synth = "build/flow/synth.v"
@@ -31,3 +33,54 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after global placement"
+
+# Clock-domain crossings between core_clk and tx_clk, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress.tx_hold", "u_egress.tx_hold_ack", "u_egress.tx_resetting", "u_egress.u_read_pointer_sync.g_bit[*].u_sync.d", "u_egress.u_write_pointer_sync.g_bit[*].u_sync.d"]
+reason = "egress FIFO pointers in Gray code and the reset handshake levels, each through two flops of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_egress.status"]
+to = ["u_egress.u_read.stage1_status"]
+reason = "status byte of a FIFO entry, read on the tx side only for an entry that the synchronized write pointer shows as written"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.async_stage1", "u_core_reset.async_stage2"]
+reason = "asynchronous assertion, release through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset.async_stage1", "u_cfg_reset.async_stage2"]
+reason = "asynchronous assertion, release through the cfg reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["tx_rst_n"]
+to = ["u_tx_reset.async_stage1", "u_tx_reset.async_stage2"]
+reason = "asynchronous assertion, release through the tx reset synchronizer"
+
+# Netlist structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the next"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "responses are OKAY or SLVERR only, so bit 0 of BRESP and RRESP is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
+reason = "every register is a 32-bit word, so the two byte-address bits are not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["fp_desc_tlast", "xp_desc_tlast"]
+reason = "a descriptor is exactly two beats, which the engine counts, so desc_tlast is not checked"
