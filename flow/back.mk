@@ -8,7 +8,7 @@ BACK_SESSION := $(SESSION) flow/lib/corners.tcl flow/lib/corner_report.tcl $(BLO
 VIEWS := $(FLOW_BUILD)/views
 CORNERS := SS TT FF
 
-.PHONY: cts global_route detail_route final gds views check-clock-tree check-hold-buffers check-slvt \
+.PHONY: cts global_route detail_route final gds routed-picture views check-clock-tree check-hold-buffers check-slvt \
   check-back check-back-bad signoff
 
 cts: $(FLOW_BUILD)/cts.odb
@@ -70,6 +70,11 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/lib/stream_gds.py
 	  -rd top=$(FLOW_BLOCK) -rd platform=$(FLOW_HOME)/platforms/asap7 -rd allow_empty='fake.*' \
 	  2>&1 | tee $(FLOW_BUILD)/logs/gds.log
 	@mv $@.tmp $@
+
+# Picture of the routed signal layers for the run records
+routed-picture: $(FLOW_BUILD)/final.gds flow/lib/routed_picture.py
+	$(KLAYOUT) -zz -r flow/lib/routed_picture.py -rd gds=$< -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  -rd image=runs/$(FLOW_BLOCK)_routed.png
 
 # ---------------------------------------------------------------------------
 # Hand-off views
