@@ -149,9 +149,10 @@ Plan
      - Global route decides, and the fallback is two groups of three SRAMs on either side of the
        merge unit. The first congestion map found 724 nets crossing the easternmost bank on M6,
        against 1,312 tracks, and its overflow there fell from 355 to 18 with per-layer route
-       adjustments, so the order is kept for now.
+       adjustments. On the routability-driven placement, global route after the trees ends with
+       no overflow and 763 nets over that bank on M6 (58% of its tracks), so the order is kept.
      - the global-route congestion map after the clock trees (``runs/back-congestion.rst``);
-       global route has not yet converged, so the fallback is not yet ruled out
+       global route of run ``signoff-1`` (``runs/signoff-1.rst``)
 
 Resets
 ------

@@ -101,3 +101,30 @@ with ideal clocks until the clock tree is built.
      - not run
      - not run
      - 10,492 at scan insertion
+   * - `back-clock-balance <back-clock-balance.rst>`_ (scratch, ``cts.tcl`` alone)
+     - b96af3a, placement of ``signoff-1``
+     - clock trees, before repair
+     - not timed; core tree 347.5 ps insertion and 80.1 ps skew at SS (368.4 and 98.8 before)
+     - not timed
+     - not repaired
+     - not run
+     - not run
+     - 166 leaf delay cells and 4 macro delay cells added
+   * - `signoff-1 <signoff-1.rst>`_ (``make signoff``, clean clone)
+     - dacc984 to 38d3eaa, RTL b96af3a
+     - detailed route, not finished (second pass of the router)
+     - -7.6 at global route, route parasitics (-1.0 after the trees, placement parasitics)
+     - -23.6
+     - core_clk -8.5 at FF (one endpoint) at global route
+     - 0 at global route; 763 nets over bank 5 on M6
+     - 62,655 after the router's first pass, 21,741 after its second
+     - 21,499 design area after the trees (61%); hold buffers 3.03% of cell area
+   * - `tree-balance <back-clock-balance.rst>`_ (from the placement of ``signoff-1``)
+     - 6e1e171, RTL b96af3a
+     - global route (stopped before detailed routing for memory)
+     - -22.6 at global route, route parasitics (-1.1 after the trees)
+     - -55.4
+     - core_clk -5.6 at FF (4 endpoints) at global route
+     - 0; 753 nets over bank 5 on M6
+     - not run
+     - 599 hold buffers inserted at global route

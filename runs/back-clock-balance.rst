@@ -71,6 +71,45 @@ buffers and slowed them, and the tree ended with 475 delay cells at 383.0 ps and
 Delaying every leaf with one register before 285 ps (rather than all of them) gave 365.9 ps and
 121.7 ps. Both were before the pass with the best score was kept.
 
+Through global route
+--------------------
+
+Run ``tree-balance`` took the committed tree (commit 6e1e171) from the placement of ``signoff-1``
+through the repair after the tree and global route, with the same settings otherwise. It was stopped
+before detailed routing, because one detailed route of this design takes 37 GB and the machine has
+47. The figures are at SS, TT and FF in func mode with 5% OCV, and estimates through the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``signoff-1`` (tree builder alone)
+     - ``tree-balance``
+   * - after the tree and repair, core_clk setup SS (placement parasitics)
+     - -1.0 ps (2 endpoints)
+     - -1.1 ps (1 endpoint)
+   * - after the tree and repair, core_clk hold SS / TT / FF
+     - +14.7 / +8.4 / +5.0 ps
+     - +16.2 / +10.0 / +5.0 ps
+   * - global route overflow
+     - 0
+     - 0
+   * - nets over bank 5 on M6 (of 1,312 tracks)
+     - 763
+     - 753
+   * - global route before repair, core_clk setup SS (route parasitics)
+     - -215.4 ps (318 endpoints)
+     - -214.5 ps (436 endpoints)
+   * - after repair, core_clk setup SS
+     - -7.6 ps (6 endpoints)
+     - -22.6 ps (12 endpoints)
+   * - after repair, core_clk hold FF
+     - -8.5 ps (1 endpoint)
+     - -5.6 ps (4 endpoints)
+
+The balanced tree costs nothing visible before routing. The setup figure after repair at global
+route moves by 15 ps between the two, which is within what repair leaves from one run to the next.
+
 Not done
 --------
 

@@ -23,19 +23,19 @@ been measured so far. Every open item is listed in `signoff/pending` with its fi
 | MAC line rate 100% under saturation | 100.00% | bench `workload`, bbbc713 |
 | descriptor to option area ready, at most 10 core cycles | 9 cycles, asserted in every bench run | `scripts/bench_assertions.sh`, b96af3a |
 | shift-state update in one cycle, no bubble between packets | no bubble: 7 cycles per 7-beat packet | bench `full_option`, bbbc713 |
-| setup at SS, 0.63 V, 100 C, 5% OCV | placed, ideal clocks, routability-driven: core_clk -0.9 ps on one endpoint, cfg_clk +244 ps, tx_clk +205 ps (`place-routability`, flow 55818ff, RTL b96af3a); wirelength-driven +2.6 ps (`place-lane-fix`, b96af3a); after the clock trees and repair (placement parasitics): core_clk -2.7 ps, cfg_clk +225 ps, tx_clk +237 ps | `place-real-rtl`, 310e2c2; `back-clock-tree`, RTL 5aac172 |
-| hold at SS, TT and FF | after the clock trees and repair: core_clk +24.6 ps at SS, -4.1 ps at TT and -29.6 ps at FF (one endpoint each); no routed figure | `back-clock-tree`, RTL 5aac172 |
-| insertion delay at most 350 ps, skew within 80 ps, core/cfg skew at crossings within 80 ps | core_clk 376 ps and 108.5 ps at SS (not met); cfg_clk 324 and 21 ps; tx_clk 206 and 59 ps; core/cfg at 605 crossing registers 37.6 ps | `back-clock-tree`, RTL 5aac172 |
-| hold buffers under 8% of cell area | 2.60% before routing (macro pins 0.08, shift 1.01, north inputs 0.96, rest 0.55) | `back-clock-tree`, RTL 5aac172 |
+| setup at SS, 0.63 V, 100 C, 5% OCV | not routed yet. Global route after the trees and repair, route parasitics: core_clk -7.6 ps (6 endpoints), cfg_clk +129 ps, tx_clk +4.1 ps; after the trees and repair, placement parasitics: core_clk -1.0 ps (2 endpoints). Placed, ideal clocks: core_clk -0.9 ps (one endpoint) | `signoff-1`, dacc984 (RTL b96af3a) |
+| hold at SS, TT and FF | not routed yet. Global route after repair: core_clk +23.8 ps at SS, +15.5 at TT, -8.5 at FF (one endpoint); cfg_clk and tx_clk met at every corner | `signoff-1`, dacc984 |
+| insertion delay at most 350 ps, skew within 80 ps, core/cfg skew at crossings within 80 ps | placement parasitics, before repair. Balanced core tree: 347.5 ps and 80.1 ps at SS (skew not met), 280.8 and 69.0 at TT, 246.4 and 65.7 at FF; tree builder alone 368.4 and 98.8 at SS. cfg_clk 307.5 and 14.4 ps, tx_clk 168.1 and 38.9 ps, core/cfg at 605 crossing registers 46.1 ps (SS). No routed figure | `back-clock-balance`, b6ee884 |
+| hold buffers under 8% of cell area | 3.03% at global route (macro pins 0.12, shift 1.52, north inputs 0.67, rest 0.72); no routed figure | `signoff-1`, dacc984 |
 | 16 scan chains within 10% | 16 chains of 754 to 755 flops, 2 lockup latches; shift simulation passes on all 16 (on the earlier placement, 717 to 718) | `place-lane-fix`, b96af3a; `make check-scan` |
-| SLVT at most 28% of cells | 9.9% at synthesis, 12.6% after the clock trees and repair | `place-lane-fix`, b96af3a; `back-clock-tree` |
+| SLVT at most 28% of cells | 9.9% at synthesis, 11.3% at global route | `place-lane-fix`, b96af3a; `signoff-1`, dacc984 |
 | aspect ratio at least 3, long sides north and south | core 390.1 x 90.7 um, 4.30 | `place-lane-fix`, b96af3a |
-| starting utilization 48% | 47.7% of the placeable area at global placement | `place-lane-fix`, b96af3a |
-| signals on M1 to M7, supplies on M8 and M9 | set in the flow; global route after the clock trees has not converged: overflow 1,077 with per-layer adjustments, 1 on a routability-driven placement before the trees | `back-global-route`, `back-congestion` |
+| starting utilization 48% | 48.0% of the placeable area at the floorplan (47.7% at global placement); outline of the frozen netlist: die 398.736 x 99.360 um, 39,618.4 um2 (`runs/outline.rst`) | `signoff-1`, dacc984 |
+| signals on M1 to M7, supplies on M8 and M9 | global route after the trees: no overflow, 763 nets over bank 5 on M6 (58% of its tracks). Detailed route not finished: 62,655 violations after the first pass, 21,741 after the second; the grid's 0.8 um via stacks cut the M3 tracks (`runs/signoff-1.rst`) | `signoff-1`, dacc984 |
 | static IR drop at most 3% per rail | not measured yet | |
 | mutants: 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 (the two survivors argued in `tb/README.rst`) | `signoff --only mutants`, ea73117 |
 | coverage 90% of lines and branches | 99.79% of lines, 99.70% of branches; in CI (`make bench-signoff`) | `signoff --only coverage`, dacc984 (RTL b96af3a) |
-| DRC, LVS, antennas, power, sign-off in both modes at three corners | not run yet | |
+| DRC, LVS, antennas, power, sign-off in both modes at three corners | no whole run yet. On the netlist of the global-route database, `signoff` passed size, equiv, gatesim (24 of 24), rtl, structure and crossings; placement, grid and macros passed on that database | `signoff-1`, dacc984 and cf838ee |
 
 Timing through the SRAMs rests on their typical-only Liberty views with a 10% derate, so every
 setup figure above is an estimate.
