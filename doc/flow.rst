@@ -122,7 +122,9 @@ density during global placement, so that the registers beside the macro pins fit
 between M5 and M7, west pins between M4 and M6.
 
 The power grid has rails on M1 and M2 and a mesh of 0.8 um straps at a 5.4 um pitch on M8 and M9.
-The rails and the macros' M4 pins reach M9 through stacked vias. The M8 straps are in a grid of
+The rails and the macros' M4 pins reach M9 through stacked vias. Each rail-to-strap via is limited
+to two cuts across, because a via as wide as the 0.8 um strap puts a 0.8 um landing on M3, M4 and M5
+at every rail, which took about a fifth of the M3 tracks from the router. The M8 straps are in a grid of
 their own, because pdngen otherwise looks for a connection from every row to M8, which runs
 parallel to the rails. Signals route on M1 to M7, and clock wires are estimated on M5.
 

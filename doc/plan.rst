@@ -480,7 +480,7 @@ Power grid
 ----------
 
 The cell rails are on M1 with M2 over them, and the mesh is on M8 (horizontal) and M9 (vertical),
-reached by stacked vias. The macros block M1 to M4 and bring their power out as M4 stripes, which
+reached by stacked vias of two cuts across, so that their landings on M3 to M5 stay narrow. The macros block M1 to M4 and bring their power out as M4 stripes, which
 the mesh reaches through stacked vias from M8. A strap layer in the middle of the stack is added
 only where the drop analysis asks for it, because M5 to M7 are the signal layers over the store.
 

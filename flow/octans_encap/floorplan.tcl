@@ -194,7 +194,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # The pitch is under the regfile width, so each regfile is crossed by both nets
 add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 1.9 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9}
+# Two cuts a via: arrays as wide as the 0.8 um strap took about 22 M3 tracks at every crossing of a rail
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 2
 
 # M8 sits in a grid of its own: in the rails' grid pdngen looks for M8 above every row, which parallel straps never give
 define_pdn_grid -name mesh -voltage_domains CORE
