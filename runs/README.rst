@@ -112,12 +112,12 @@ with ideal clocks until the clock tree is built.
      - 166 leaf delay cells and 4 macro delay cells added
    * - `signoff-1 <signoff-1.rst>`_ (``make signoff``, clean clone)
      - dacc984 to 38d3eaa, RTL b96af3a
-     - detailed route, not finished (second pass of the router)
+     - detailed route, stopped at the start of the router's fourth pass
      - -7.6 at global route, route parasitics (-1.0 after the trees, placement parasitics)
      - -23.6
      - core_clk -8.5 at FF (one endpoint) at global route
      - 0 at global route; 763 nets over bank 5 on M6
-     - 62,655 after the router's first pass, 21,741 after its second
+     - 62,655 after the router's first pass, 21,741 after its second, 22,444 after its third
      - 21,499 design area after the trees (61%); hold buffers 3.03% of cell area
    * - `tree-balance <back-clock-balance.rst>`_ (from the placement of ``signoff-1``)
      - 6e1e171, RTL b96af3a
@@ -128,3 +128,12 @@ with ideal clocks until the clock tree is built.
      - 0; 753 nets over bank 5 on M6
      - not run
      - 599 hold buffers inserted at global route
+   * - `pdn-cuts <pdn-cuts.rst>`_ (from the netlist of ``signoff-1``)
+     - 701ea1f (grid vias of two cuts), RTL b96af3a
+     - detailed route, not finished (second pass of the router)
+     - -1.2 at global route, route parasitics (-0.4 after the trees)
+     - -1.2
+     - met at every corner at global route (+3.9 at FF)
+     - 0 at global route, usage 25.8%; 729 nets over bank 5 on M6
+     - 49,363 after the router's first pass
+     - 21,385 design area after the trees (60%); hold buffers 2.67% of cell area

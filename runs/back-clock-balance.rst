@@ -114,5 +114,10 @@ Not done
 --------
 
 The skew at SS is 80.1 ps against 80, both ends in ``u_merge.accept_clk``, whose own spread the
-delay cells do not reach. These are placement estimates before repair; the routed figures are in
-the whole runs.
+delay cells do not reach. These are placement estimates before repair.
+
+The balancing does not carry over to other placements. On the placement of ``pdn-cuts``, whose
+grid differs, every pass made the score worse and all were undone, which left the tree builder's
+tree at 380.2 ps and 91.6 ps at SS (``runs/pdn-cuts.rst``). Moving single leaves is too local for a
+tree whose latest registers are 225 um from the clock pin; the next attempt has to change the
+trunk (a spine along the core's length, or the tree's root nearer the middle of the north edge).

@@ -69,6 +69,11 @@ Detailed routing takes 37 GB on this design. Its iterations went as follows::
     [INFO DRT-0195] Start 1st optimization iteration.
     [INFO DRT-0199]   Number of violations = 21741.
     [INFO DRT-0267] cpu time = 08:13:54, elapsed time = 01:08:05, memory = 33818.52 (MB), peak = 36431.95 (MB)
+    [INFO DRT-0195] Start 2nd optimization iteration.
+    [INFO DRT-0199]   Number of violations = 22444.
+
+The second pass did not reduce the count, so the run was stopped at 15:01, at the start of the
+third, to free the machine for ``pdn-cuts``. It has no routed database, GDS or verdict.
 
 After the first pass, the violations were mostly on M2 and M3::
 
@@ -85,7 +90,7 @@ is 30% of the vertical M3 tracks next to the cells' pins. Global route sees thes
 within its adjustment and still converges, but the detailed router has to reach the pins between
 them.
 
-Next. ``add_pdn_connect -max_columns 2`` on the rail-to-strap connection gives 1 x 2 cuts on V2 to
-V4 (8,341 stacks for VDD); the static drop through a two-cut stack is well under 1 mV at the
-expected current per stack. The run ``pdn-cuts`` takes that floorplan through global route and into
-detailed routing.
+Fix. ``add_pdn_connect -max_columns 2`` on the rail-to-strap connection gives 1 x 2 cuts on V2 to
+V4 (8,341 stacks for VDD) and took global route's M3 resources from 1.10 M to 1.41 M (commit 701ea1f,
+run ``pdn-cuts``, ``runs/pdn-cuts.rst``). The static drop through the narrower stacks has not been
+measured, since no routed database exists yet.

@@ -23,15 +23,15 @@ been measured so far. Every open item is listed in `signoff/pending` with its fi
 | MAC line rate 100% under saturation | 100.00% | bench `workload`, bbbc713 |
 | descriptor to option area ready, at most 10 core cycles | 9 cycles, asserted in every bench run | `scripts/bench_assertions.sh`, b96af3a |
 | shift-state update in one cycle, no bubble between packets | no bubble: 7 cycles per 7-beat packet | bench `full_option`, bbbc713 |
-| setup at SS, 0.63 V, 100 C, 5% OCV | not routed yet. Global route after the trees and repair, route parasitics: core_clk -7.6 ps (6 endpoints), cfg_clk +129 ps, tx_clk +4.1 ps; after the trees and repair, placement parasitics: core_clk -1.0 ps (2 endpoints). Placed, ideal clocks: core_clk -0.9 ps (one endpoint) | `signoff-1`, dacc984 (RTL b96af3a) |
-| hold at SS, TT and FF | not routed yet. Global route after repair: core_clk +23.8 ps at SS, +15.5 at TT, -8.5 at FF (one endpoint); cfg_clk and tx_clk met at every corner | `signoff-1`, dacc984 |
-| insertion delay at most 350 ps, skew within 80 ps, core/cfg skew at crossings within 80 ps | placement parasitics, before repair. Balanced core tree: 347.5 ps and 80.1 ps at SS (skew not met), 280.8 and 69.0 at TT, 246.4 and 65.7 at FF; tree builder alone 368.4 and 98.8 at SS. cfg_clk 307.5 and 14.4 ps, tx_clk 168.1 and 38.9 ps, core/cfg at 605 crossing registers 46.1 ps (SS). No routed figure | `back-clock-balance`, b6ee884 |
-| hold buffers under 8% of cell area | 3.03% at global route (macro pins 0.12, shift 1.52, north inputs 0.67, rest 0.72); no routed figure | `signoff-1`, dacc984 |
+| setup at SS, 0.63 V, 100 C, 5% OCV | not routed yet. Global route after the trees and repair, route parasitics: core_clk -1.2 ps (1 endpoint), cfg_clk +102 ps, tx_clk +184 ps (`pdn-cuts`); -7.6 ps (6 endpoints) in `signoff-1`. Placed, ideal clocks: core_clk -0.9 ps (one endpoint) | `pdn-cuts`, 701ea1f; `signoff-1`, dacc984 (RTL b96af3a) |
+| hold at SS, TT and FF | not routed yet. Global route after repair: core_clk +29.8 ps at SS, +15.1 at TT, +3.9 at FF, cfg_clk and tx_clk met at every corner (`pdn-cuts`); -8.5 ps at FF on one endpoint in `signoff-1` | `pdn-cuts`, 701ea1f; `signoff-1`, dacc984 |
+| insertion delay at most 350 ps, skew within 80 ps, core/cfg skew at crossings within 80 ps | not met, placement parasitics. core_clk 380.2 ps and 91.6 ps at SS, 312.0 and 87.6 at TT, 278.6 and 87.3 at FF after the tree of `pdn-cuts`, where the leaf balancing undid itself; 347.5 and 80.1 at SS with the balancing on the placement of `signoff-1`. cfg_clk 321.0 and 34.0 ps, tx_clk 167.0 and 36.3 ps, core/cfg at 605 crossing registers 58.7 ps (SS, `pdn-cuts`). No routed figure | `pdn-cuts`, 701ea1f; `back-clock-balance`, b6ee884 |
+| hold buffers under 8% of cell area | 2.67% at global route (macro pins 0.07, shift 1.20, north inputs 0.73, rest 0.66); 3.03% in `signoff-1`; no routed figure | `pdn-cuts`, 701ea1f |
 | 16 scan chains within 10% | 16 chains of 754 to 755 flops, 2 lockup latches; shift simulation passes on all 16 (on the earlier placement, 717 to 718) | `place-lane-fix`, b96af3a; `make check-scan` |
-| SLVT at most 28% of cells | 9.9% at synthesis, 11.3% at global route | `place-lane-fix`, b96af3a; `signoff-1`, dacc984 |
+| SLVT at most 28% of cells | 9.9% at synthesis, 11.3% at global route | `place-lane-fix`, b96af3a; `pdn-cuts`, 701ea1f |
 | aspect ratio at least 3, long sides north and south | core 390.1 x 90.7 um, 4.30 | `place-lane-fix`, b96af3a |
 | starting utilization 48% | 48.0% of the placeable area at the floorplan (47.7% at global placement); outline of the frozen netlist: die 398.736 x 99.360 um, 39,618.4 um2 (`runs/outline.rst`) | `signoff-1`, dacc984 |
-| signals on M1 to M7, supplies on M8 and M9 | global route after the trees: no overflow, 763 nets over bank 5 on M6 (58% of its tracks). Detailed route not finished: 62,655 violations after the first pass, 21,741 after the second; the grid's 0.8 um via stacks cut the M3 tracks (`runs/signoff-1.rst`) | `signoff-1`, dacc984 |
+| signals on M1 to M7, supplies on M8 and M9 | set in the flow. Global route after the trees: no overflow, usage 25.8%, 729 nets over bank 5 on M6 (56% of its tracks). Detailed route not finished: 49,363 violations after the router's first pass with two-cut grid vias (62,655 with 0.8 um vias, 22,444 after three passes in `signoff-1`), mostly on M2 (`runs/pdn-cuts.rst`) | `pdn-cuts`, 701ea1f; `signoff-1`, dacc984 |
 | static IR drop at most 3% per rail | not measured yet | |
 | mutants: 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 (the two survivors argued in `tb/README.rst`) | `signoff --only mutants`, ea73117 |
 | coverage 90% of lines and branches | 99.79% of lines, 99.70% of branches; in CI (`make bench-signoff`) | `signoff --only coverage`, dacc984 (RTL b96af3a) |
@@ -59,7 +59,8 @@ global placement with its constraint checks and the floorplan check, and `signof
 the placed database.
 
 Other targets: `make synth`, `make floorplan`, `make place` (through detailed placement),
-`make model` (regenerates `tests/cases`), and `make signoff` (everything to GDS and the whole
+`make model` (regenerates `tests/cases`), `make cts`, `make global_route`, `make detail_route`,
+`make gds` and `make views` (the stages after placement), and `make signoff` (everything to GDS and the whole
 sign-off run, which takes hours).
 
 Tools needed on the machine: the `signoff` command (the project's sign-off), Yosys with
