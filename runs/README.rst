@@ -130,7 +130,7 @@ with ideal clocks until the clock tree is built.
      - 599 hold buffers inserted at global route
    * - `pdn-cuts <pdn-cuts.rst>`_ (from the netlist of ``signoff-1``)
      - 701ea1f (grid vias of two cuts), RTL b96af3a
-     - detailed route, not finished (second pass of the router)
+     - detailed route, stopped 20% into the router's second pass
      - -1.2 at global route, route parasitics (-0.4 after the trees)
      - -1.2
      - met at every corner at global route (+3.9 at FF)

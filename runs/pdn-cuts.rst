@@ -78,8 +78,9 @@ parasitics::
 Not done
 --------
 
-Detailed routing was still in its second pass when the session's work was landed, so there is no
-routed database, GDS or sign-off verdict from this run either. After the first pass::
+Detailed routing was stopped 20% into its second pass, still at 49,363 violations, to land the
+work, so there is no routed database, GDS or sign-off verdict from this run either. After the
+first pass::
 
     Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
     Metal Spacing      183      0   1183      0   2288      0    572      0    708      0   2248      0     91
