@@ -137,3 +137,12 @@ with ideal clocks until the clock tree is built.
      - 0 at global route, usage 25.8%; 729 nets over bank 5 on M6
      - 49,363 after the router's first pass
      - 21,385 design area after the trees (60%); hold buffers 2.67% of cell area
+   * - `signoff-2 <signoff-2.rst>`_ (``make signoff`` from a clean checkout, 14 threads)
+     - 39895de (router bound 24 passes), RTL b96af3a
+     - detailed route, pass 10 of at most 24 when recorded; the rest not awaited
+     - -1.2 at global route, route parasitics (-0.4 after the trees)
+     - -1.2
+     - met at every corner at global route (+3.9 at FF)
+     - 0 at global route, usage 25.8%; 729 nets over bank 5 on M6
+     - 49,363 after pass 0, 12,427 after pass 3, 4,932 after pass 7, 3,644 after pass 9
+     - 21,385 design area after the trees (60%); hold buffers 2.67% of cell area
