@@ -54,6 +54,7 @@ $(STAMPS)/floorplan.hash: $(FLOW_BUILD)/synth.v FORCE
 	@$(STAMP) $@ $< flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/geometry.tcl $(BLOCK_DIR)/floorplan.tcl $(SESSION)
 
 $(FLOW_BUILD)/floorplan.odb: $(STAMPS)/floorplan.hash
+	@mkdir -p $(FLOW_BUILD)/logs
 	$(RUN_OPENROAD) flow/lib/floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/logs/floorplan.log > /dev/null
 	@cat $(FLOW_BUILD)/reports/floorplan.txt
 
@@ -89,8 +90,14 @@ ci-flow: $(FLOW_BUILD)/global_place.odb
 	  | tee $(FLOW_BUILD)/logs/check_floorplan.log | grep -E '^(FAIL|PASS|floorplan)'
 	signoff run signoff/$(FLOW_BLOCK).toml --early $(FLOW_BUILD)/global_place.odb
 
-check-floorplan: $(FLOW_BUILD)/place.odb
-	CHECK_DB=$< $(RUN_OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+# A check reads its files as they stand and has no prerequisite, so that it never rebuilds a stage.
+# A missing file fails it.
+check_inputs = for file in $(1); do test -f $$file || { echo "FAIL input: no $$file"; exit 1; }; done
+
+# On the placed database, which holds the starting utilization
+check-floorplan:
+	@$(call check_inputs,$(FLOW_BUILD)/place.odb)
+	CHECK_DB=$(FLOW_BUILD)/place.odb $(RUN_OPENROAD) scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(FLOW_BUILD)/logs/check_floorplan.log | grep -E '^(FAIL|PASS|floorplan)'
 
 # The floorplan check must fail on a known bad floorplan

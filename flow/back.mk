@@ -122,18 +122,24 @@ $(VIEWS)/hold_repair.txt: $(FLOW_BUILD)/final.odb scripts/check_hold_buffers.tcl
 # Project checks on the final layout, and each on its bad case
 # ---------------------------------------------------------------------------
 
-check-clock-tree: $(FLOW_BUILD)/final.odb
+check-clock-tree:
+	@$(call check_inputs,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef)
 	@status=0; for corner in $(CORNERS); do \
-	  CHECK_DB=$< CHECK_SDC=flow/$(FLOW_BLOCK).func.sdc CHECK_CORNER=$$corner CHECK_SPEF=$(FLOW_BUILD)/final.spef \
-	    $(RUN_OPENROAD) scripts/check_clock_tree.tcl > $(FLOW_BUILD)/logs/check_clock_tree_$$corner.log 2>&1 || status=1; \
+	  CHECK_DB=$(FLOW_BUILD)/final.odb CHECK_SDC=flow/$(FLOW_BLOCK).func.sdc CHECK_CORNER=$$corner \
+	    CHECK_SPEF=$(FLOW_BUILD)/final.spef $(RUN_OPENROAD) scripts/check_clock_tree.tcl \
+	    > $(FLOW_BUILD)/logs/check_clock_tree_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(SS|TT|FF|corner|FAIL|clock tree)' $(FLOW_BUILD)/logs/check_clock_tree_$$corner.log; \
 	done; exit $$status
 
-check-hold-buffers: $(VIEWS)/hold_repair.txt
-	@cat $<
+check-hold-buffers:
+	@$(call check_inputs,$(FLOW_BUILD)/final.odb)
+	CHECK_DB=$(FLOW_BUILD)/final.odb CHECK_REPORT=$(FLOW_BUILD)/logs/hold_repair.txt $(RUN_OPENROAD) \
+	  scripts/check_hold_buffers.tcl 2>&1 | tee $(FLOW_BUILD)/logs/check_hold_buffers.log | grep -E '^(hold buffers|PASS|FAIL)'
 
-check-slvt: $(FLOW_BUILD)/final.odb
-	CHECK_DB=$< $(RUN_OPENROAD) scripts/check_slvt.tcl 2>&1 | tee $(FLOW_BUILD)/logs/check_slvt.log | grep -E '^(cells|PASS|FAIL)'
+check-slvt:
+	@$(call check_inputs,$(FLOW_BUILD)/final.odb)
+	CHECK_DB=$(FLOW_BUILD)/final.odb $(RUN_OPENROAD) scripts/check_slvt.tcl 2>&1 | tee $(FLOW_BUILD)/logs/check_slvt.log \
+	  | grep -E '^(cells|PASS|FAIL)'
 	@grep -q '^PASS' $(FLOW_BUILD)/logs/check_slvt.log
 
 check-back: check-clock-tree check-hold-buffers check-slvt
@@ -162,11 +168,16 @@ check-back-bad:
 # Sign-off: everything from a clean checkout to GDS and the views, then the command and the project checks
 # ---------------------------------------------------------------------------
 
+# The checks run in makes of their own, which do not inherit the -o of a resumed run. Each is given
+# final.odb as old, so that the scan targets copy it as it stands and no stage is remade. The scan copy
+# is removed first, because make keeps a copy of a file that it takes as old.
 signoff: views
 	@status=0; signoff run signoff/$(FLOW_BLOCK).toml || status=1; \
+	rm -f $(SCAN_BUILD)/final.odb; \
 	for target in check-back check-back-bad check-floorplan check-scan four-state; do \
 	  echo "=== $$target"; \
-	  $(MAKE) --no-print-directory -k $$target SCAN_DB=$(FLOW_BUILD)/final.odb || { echo "FAILED: $$target"; status=1; }; \
+	  $(MAKE) --no-print-directory -k -o $(FLOW_BUILD)/final.odb $$target SCAN_DB=$(FLOW_BUILD)/final.odb \
+	    || { echo "FAILED: $$target"; status=1; }; \
 	done; exit $$status
 
 endif

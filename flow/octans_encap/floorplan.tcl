@@ -9,25 +9,18 @@ set regfile_height 28.0
 set halo 2.16
 set store_channel 14.04
 set egress_channel 14.04
-set core_margin 4.32
-# Rows above the store, which holds the macros flush with the south edge
-set store_north_strip 6.48
 
-# Height from the SRAM columns
-set core_height [snap_up [expr {$ram_height + $store_north_strip}] $row_height]
+# Outline, fixed where 48% starting utilization put it on the netlist of 18044df. A larger netlist
+# does not widen it: the stage reports the utilization that the netlist needs instead.
+set core_width 369.792
+set core_height 90.720
+set core_margin 4.32
 
 # Areas that take no logic: macros, their keep-outs and the channels between them
 # Each macro is rounded up to the site grid, so the store gets one site per macro on top
 set store_width [snap_up [expr {6 * ($ram_width + $site_width) + 2 * $store_channel + 2 * $halo}] 0.432]
-set store_blocked [expr {$store_width * ($ram_height + $halo)}]
 set egress_macro_width [expr {2 * $regfile_width + $egress_channel}]
 set egress_blocked [expr {($egress_macro_width + 2 * $halo) * (2 * $regfile_height + $halo)}]
-
-# Width from the scan-inserted cell area at the target utilization
-set cell_area [std_cell_area]
-set placeable_area [expr {$cell_area / $target_utilization}]
-set core_area [expr {$placeable_area + $store_blocked + $egress_blocked}]
-set core_width [snap_up [expr {$core_area / $core_height}] 0.432]
 
 # Region widths: egress holds its own cells beside the macros, the rest share what is left by area
 set units {
@@ -167,8 +160,6 @@ place_pin_row $test_pins west [expr {$middle + 3.0}] [expr {$core_top - 1.0}] {M
 
 # Floorplan figures for the run records
 set figures [open $build/reports/floorplan.txt w]
-puts $figures [format "cell_area_um2 %.1f" $cell_area]
-puts $figures [format "placeable_area_um2 %.1f" $placeable_area]
 puts $figures [format "core %.3f x %.3f um, aspect %.2f" $core_width $core_height $ratio]
 puts $figures [format "die %.3f x %.3f um" $die_width $die_height]
 foreach region {control store merge frame egress} {
