@@ -263,3 +263,38 @@ Four more cases came from working each reset through the plan's first form.
        write or a cfg reset affects only descriptors accepted after it.
      - ``+test=tables`` (``FORMATk`` writes right after a descriptor's acceptance, and a cfg
        reset in traffic), ``+test=reset_cfg``
+
+Flow and sign-off
+-----------------
+
+Faults found in the flow and the sign-off target while closing the design, each shown on a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 32 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run that covers it
+   * - C4
+     - A sign-off run resumed with ``make -o build/flow/global_route.odb signoff`` began to rebuild
+       the clock trees (``signoff-5``). The project checks run in makes of their own, which are
+       not given the ``-o``, and each had a stage database as a prerequisite, whose stamp is
+       checked on every run and leads back to ``place.odb``. On a copy of the ``signoff-5`` build
+       with a stale clock-tree stamp and with OpenROAD replaced by ``echo``, ``make check-slvt``
+       issued the four clock-tree steps and global route before the check.
+     - major
+     - The checks have no prerequisites. Each reads ``final.odb``, ``final.spef`` or, for the
+       floorplan check, ``place.odb`` as it stands and fails when a file is missing. The
+       sign-off's makes take ``final.odb`` as old (``-o``), so the scan targets copy it without
+       remaking it, and an earlier scan copy is removed first. ``make signoff`` still builds
+       everything through the views before the checks.
+     - On the same copy with the stale stamp, each check was run as ``make signoff`` calls it.
+       ``make -n`` lists no stage step, and the real runs of ``check-back``, ``check-back-bad``,
+       ``check-floorplan``, ``check-scan`` and ``four-state`` (5 minutes 43 seconds) left every
+       stamp and database unchanged. The clock-tree check fails on the core_clk and cfg_clk
+       insertion and skew recorded for ``signoff-5``, and the others pass. The clock-tree,
+       hold-buffer, SLVT and floorplan checks each fail with ``FAIL input`` on a folder without
+       its database.
