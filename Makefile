@@ -136,5 +136,6 @@ include verify.mk
 
 # Stages after placement, from build/flow/place.odb
 -include flow/back.mk
+include flow/views.mk
 
 FORCE:

@@ -243,6 +243,13 @@ GDS from the DEF and the kit's cell layouts; the macros have no layout and stay 
 views are the abstract LEF, the netlist, the SPEF, one Liberty view for each corner (each written
 in a session of its own), the SDC files, the scan chain description and the hold-repair report.
 
+``make check-views`` reads the views as the chip team would: the LEF and each Liberty view in a top
+that instantiates the block once, their pins against the RTL's ports, the GDS's pin labels, the
+scan chain rules, and the port timing through each Liberty view against the flat run at its
+corner. These checks read only the views, the final database and SPEF, and the RTL, so they build
+nothing before them. ``make check-views-bad`` runs each on its bad case in
+``tests/cases/views_bad``. The integration notes give what they measured.
+
 ``make signoff`` builds all of that from a clean checkout and then runs ``signoff run`` and the
 project's own checks: clock insertion and skew, hold-buffer share, SLVT share, the floorplan and
 scan checks and the shift simulation on the final database, and the four-state simulation.

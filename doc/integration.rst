@@ -7,6 +7,10 @@ path and the exception path), its south neighbour is the MAC, and an AXI4-Lite m
 side configures it. The rules below are what these neighbours and the chip must keep. The block's
 own behaviour at its ports is given in the interface specification.
 
+The figures in these notes were measured on the final database of run ``signoff-5`` (commit
+a3b20cd). That run is not signed off (see the README), and the closing run's figures will replace
+them. Figures that rest on the SRAM macros' typical-only views are marked as estimates.
+
 Neighbours
 ----------
 
@@ -33,6 +37,11 @@ Neighbours
      - The master resets with ``cfg_rst_n``. Software rewrites a template only at an index that
        no descriptor in flight uses. It writes a spare index and then points its descriptors
        there.
+
+A descriptor is exactly two beats. The engine counts the beats and does not read
+``desc_tlast``, so a source that sends a descriptor of one or three beats pairs every later
+descriptor with the wrong beats. The source still drives ``desc_tlast`` as the interface
+specification gives it (0 on beat 0, 1 on beat 1).
 
 A source that is not reset with the core would go on sending the rest of a frame that the
 engine has already forgotten, and those beats would be paired with the next descriptor. The
@@ -74,7 +83,7 @@ Clocks and resets
    * - ``scan_clk``
      - west
      - test controller, 200 MHz
-     - shift mode only
+     - test only
    * - ``test_mode``, ``scan_en``
      - west
      - test controller
@@ -92,23 +101,140 @@ Clocks and resets
      - chip reset, shared with the AXI4-Lite master
      - at least 16 ``cfg_clk`` cycles
 
-The block's ``core_clk`` and ``cfg_clk`` trees are matched to each other from the pins. Any skew
-between the two at the block's pins adds directly to the 80 ps that the crossings allow, so the
-chip must deliver them aligned. The insertion delay inside the block is at most 350 ps on each
-functional tree and is given in the Liberty views.
-
 The resets are active low and may be asserted asynchronously. They are released on the chip's
 side in any order. At power-up all three are asserted together, each for at least its minimum
 length. A reset of one domain alone is allowed at any time, in traffic, and the interface
 specification gives what it does. The egress FIFO pointers are cleared only when ``core_rst_n``
-and ``tx_rst_n`` overlap for at least their minimum lengths.
+and ``tx_rst_n`` overlap for at least their minimum lengths. While ``test_mode`` is 1 the resets
+have no effect.
 
-Pins
-----
+The block's ``core_clk`` and ``cfg_clk`` trees are matched to each other from the pins. Any skew
+between the two at the block's pins adds directly to the 80 ps that the crossings allow, so the
+chip must deliver them aligned.
+
+The chip's tree must know how late each clock reaches the block's registers. The table gives the
+earliest and latest register clock arrival after the edge at the block's clock pin, as the Liberty
+views carry them (their ``min_clock_tree_path`` and ``max_clock_tree_path``, without OCV), and the
+mean arrival with 5% OCV, from which the port budgets count. The specification's limit is 350 ps,
+and ``signoff-5`` misses it at SS for ``core_clk`` (420.5 ps with OCV) and ``cfg_clk`` (395.7 ps),
+both open items.
+
+.. list-table:: Register clock arrival after the edge at the pin, ps (signoff-5)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - clock
+     - SS: earliest, latest, mean
+     - TT: earliest, latest, mean
+     - FF: earliest, latest, mean
+   * - ``core_clk``
+     - 316.0, 422.6, 368.1
+     - 247.9, 342.8, 288.2
+     - 211.8, 302.1, 246.9
+   * - ``cfg_clk``
+     - 364.8, 395.4, 384.0
+     - 282.1, 309.0, 296.5
+     - 236.8, 263.1, 249.7
+   * - ``tx_clk``
+     - 137.6, 179.7, 167.3
+     - 106.3, 138.7, 127.8
+     - 89.7, 117.0, 106.9
+
+The earliest ``core_clk`` arrivals are at the macros' clock pins, which the tree clocks ahead of
+their launch registers by design. ``cfg_clk`` has a delay chain at its root so that it meets
+``core_clk`` at the crossing registers, which is why its spread is small and its mean late.
+
+Port budgets
+------------
+
+Every port budget counts from the mean clock arrival at the block's registers, not from the
+clock pin. An input that the neighbour launches 420 ps before the next ``core_clk`` edge, as
+measured at the block's registers, therefore meets the block's setup, and the tree's insertion
+delay cancels. For the chip this means that the neighbour's registers and the block's registers
+must see the clock at the same time, so the chip's tree balances the block's clock pin as a sink
+that is early by the mean arrival above. Minimum input and output delays are 0, so the neighbours
+need no hold margin of their own at these pins. Ports are timed with a ``BUFx4_ASAP7_75t_R``
+driver and a 5 fF load.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 12 58 20
+   :widths: 40 14 16 30
+
+   * - ports
+     - clock
+     - outside
+     - from the mean arrival
+   * - north inputs and outputs (``fp_*``, ``xp_*``)
+     - ``core_clk``
+     - 420 ps
+     - both ways
+   * - south outputs (``tx_axis_*``)
+     - ``tx_clk``
+     - 510 ps
+     - output
+   * - south input ``tx_axis_tready``
+     - ``tx_clk``
+     - 580 ps
+     - input
+   * - AXI4-Lite (``axil_*``), both ways
+     - ``cfg_clk``
+     - 1,030 ps
+     - both ways
+   * - scan data, shift only
+     - ``scan_clk``
+     - 2,000 ps
+     - both ways
+
+Seen from the block's pins, the same budgets give the windows below, measured flat with 5% OCV.
+An input may arrive at its driver up to "latest" after the launching edge at the block's clock pin
+and must not change before "earliest" after the capturing edge. An output changes between the
+minimum and maximum clock-to-output after the edge at the pin. The resets and scan ports, which
+``set_max_delay`` bounds, and the unread inputs are left out.
+
+.. list-table:: Port windows at the pins, ps after the edge at the block's clock pin (signoff-5)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - ports
+     - SS
+     - TT
+     - FF
+   * - north inputs (838), latest, earliest
+     - 817.5, 321.4
+     - 901.6, 246.0
+     - 931.0, 226.9
+   * - north outputs (4), clock-to-output max, min
+     - 846.3, 534.5
+     - 636.3, 408.9
+     - 523.5, 341.6
+   * - ``tx_axis_tready``, latest, earliest
+     - 936.2, 103.1
+     - 1,045.4, 90.1
+     - 1,108.1, 82.4
+   * - south outputs (291), clock-to-output max, min
+     - 452.0, 278.3
+     - 316.1, 202.8
+     - 242.0, 160.4
+   * - AXI4-Lite inputs (61), latest, earliest
+     - 1,784.5, 317.6
+     - 1,838.6, 254.1
+     - 1,864.6, 218.1
+   * - AXI4-Lite outputs (39), clock-to-output max, min
+     - 1,000.1, 486.3
+     - 723.4, 362.0
+     - 572.7, 293.6
+
+Outline and pins
+----------------
+
+The die is 378.432 x 99.360 um, the core 369.792 x 90.720 um with a 4.32 um margin all round. The
+long sides face north and south. Signal pins sit on the die edge, on M4 and M6 on the west edge and
+on M5 and M7 on the north and south edges, alternating between the two layers. The east edge has
+no pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 50 28
 
    * - edge
      - layers
@@ -116,69 +242,185 @@ Pins
      - span
    * - north
      - M5, M7
-     - ``fp_*`` and ``xp_*`` descriptors over the merge unit and frames east of them, with the
-       ``fp_`` and ``xp_`` bits alternating by byte lane, ``core_clk``, ``core_rst_n`` (846)
-     - about 120 um
+     - ``fp_desc_*`` and ``xp_desc_*`` over the merge unit, ``core_clk`` and ``core_rst_n``, then
+       ``fp_axis_*`` and ``xp_axis_*`` with the ``fp_`` and ``xp_`` bits alternating by byte lane
+       (846)
+     - x 150.1 to 217.3, 218.2 to 219.6 and 220.5 to 316.0 um
    * - south
      - M5, M7
-     - ``tx_axis_*``, ``tx_clk``, ``tx_rst_n`` (294)
-     - at least 30 um, at the east end
+     - ``tx_clk``, ``tx_rst_n``, then ``tx_axis_*`` (294)
+     - x 314.7 to 373.0 um
    * - west
      - M4, M6
-     - ``axil_*``, ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``, ``scan_clk``,
-       ``cfg_clk``, ``cfg_rst_n`` (143)
-     - the full edge
+     - ``axil_*``, then ``cfg_clk`` and ``cfg_rst_n``, then ``test_mode``, ``scan_en``,
+       ``scan_clk``, ``scan_in`` and ``scan_out`` (143)
+     - y 5.5 to 46.5, 47.7 to 49.7 and 51.6 to 93.4 um
 
-The east edge has no pins. Signals inside the block use M1 to M7, so the chip may route over it
-only on M8 and M9 and only where its own straps leave room. The port budgets, the driver
-(``BUFx4_ASAP7_75t_R``) and the 5 fF load that the block was timed with are given in the plan
-under Timing budgets. Minimum input and output delays are 0, so the neighbours need no hold margin
-of their own at these pins.
+Signals inside the block use M1 to M7. M8 carries the landing pads of the rail stacks under every
+M9 strap, so the abstract obstructs M1 to M8 over the block's occupied area (x 0 to 374.1 um, the
+full height). M9 holds only the supply straps, which are pins, so M9 has no obstruction and the
+chip's M9 may run between the straps. The chip routes no signal over the block.
 
 Power
 -----
 
-The block has one supply, VDD and VSS at 0.70 V nominal. Its straps run north to south on M9 at
-a 5.4 um pitch and are its supply pins, on which the chip's grid lands. M8 is free inside the block. The cell rails
-are on M1 and M2. The block's own static drop from its M9 pins is held to 3% on each rail, so the
-chip's drop to those pins is on top of it and must be budgeted at the chip level.
+The block has one supply, VDD and VSS at 0.70 V nominal. Its supply pins are the M9 straps, which
+run north to south from y 4.3 to 95.1 um, 0.8 um wide, VDD and VSS alternating 2.7 um apart (68
+VDD and 69 VSS straps, each net at a 5.4 um pitch). The chip's grid lands on every strap. There
+are no M8 straps. The cell rails are on M1 and M2 and reach M9 through single-cut stacks.
 
-The macros are counted at 3.0 mW for each of the six ``fakeram_256x128`` and 1.5 mW for each of
-the four ``fakeregfile_64x64``, 24 mW or 34 mA in all, most of it in the template store at the
-west half. The standard cells' power comes from the sustained workload on the final netlist.
+The block's static drop was 2.50% (17.5 mV) on the worse rail in ``signoff-5``, an estimate.
+The analysis fed each net along the full length of its M9 straps, so the chip's own drop to the
+straps adds to it, and the two must share the chip's budget. The power behind it was 82.0 mW at
+TT on the sustained workload, on the final netlist, also an estimate. The macros are counted in it
+at their stated figures (3.0 mW for each of the six ``fakeram_256x128`` and 1.5 mW for each of
+the four ``fakeregfile_64x64``, 24 mW in all), most of it in the template store at the west end.
+
+Scan
+----
+
+The block has 16 scan chains, ``scan_in[k]`` to ``scan_out[k]``. For the whole test
+``test_mode`` is 1, so the multiplexer at the root of each functional tree passes ``scan_clk``
+and every register is clocked from that one pin. ``scan_en`` is 1 to shift and 0 for a capture
+cycle, and it also enables every clock gate. Data is taken at ``scan_in`` and changes at
+``scan_out`` on the rising edge of ``scan_clk``, with 2 ns outside the block on either side at up
+to 200 MHz. The resets have no effect while ``test_mode`` is 1.
+
+Ten chains have 749 flops and six have 750, 11,990 in all. Every scan flop (``SDFHx1``) has an
+inverting output, so a chain of odd length gives the complement of what was shifted in. A chain
+keeps to one clock domain except at a lockup latch (``DLLx1``), which is clocked like the flop
+before it and does not invert.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 36 36
+
+   * - chains
+     - length
+     - domains (flop positions)
+     - lockup latch
+   * - 0
+     - 749
+     - ``cfg_clk`` 1 to 347, ``core_clk`` 348 to 749
+     - ``scan_lockup_0_0`` after flop 347, on ``cfg_clk``
+   * - 1 to 13
+     - 749 or 750
+     - ``core_clk``
+     - none
+   * - 14
+     - 749
+     - ``core_clk`` 1 to 70, ``tx_clk`` 71 to 749
+     - ``scan_lockup_14_0`` after flop 70, on ``core_clk``
+   * - 15
+     - 750
+     - ``tx_clk``
+     - none
+
+The scan chain description lists every flop of every chain in order. The project's shift
+simulation passed through all 16 chains on the ``signoff-5`` netlist.
 
 Hand-off views
 --------------
 
-``make views`` builds the views below into ``build/flow/views/`` from a clean checkout and the
-installed tools. None of them has been built yet, because the flow does not yet get past global
-routing; the scan chain description and the hold-repair report have been written from the
-placed and clock-tree databases only.
+``make views`` writes the views into ``build/flow/views/`` from the final database, and
+``make check-views`` checks them as the chip team would read them. Each of these checks fails on
+its bad case in ``tests/cases/views_bad`` (``make check-views-bad``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 24 30 46
 
    * - view
+     - file
      - contents
    * - GDS
-     - the routed layout, with the macros and cells as the kit's views
+     - ``octans_encap.gds``
+     - the routed layout, with the cells as the kit's layouts and the macros as black boxes
    * - LEF
-     - the abstract, with the signal pins on their edges and layers, the M9 supply straps as
-       pins, and the routing layers inside the outline obstructed
+     - ``octans_encap.lef``
+     - the abstract: signal pins where the floorplan put them, the M9 straps as VDD and VSS pins,
+       and M1 to M8 obstructed over the occupied area
    * - Liberty
-     - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), from the
-       routed layout, with the port timing and clock insertion delays
-   * - netlist
-     - the final Verilog netlist, with scan chains and hold cells
-   * - SPEF
-     - parasitics of the routed layout
+     - ``octans_encap_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - the functional timing at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each
+       written in a session of its own from the functional SDC without port drivers, with the
+       clock insertion of that corner and the supplies as ``pg_pin``
+   * - netlist, SPEF
+     - ``octans_encap.v``, ``octans_encap.spef``
+     - the final netlist with scan chains and hold cells, and its parasitics (ASAP7 has one set of
+       extraction rules, so one file serves every corner)
    * - SDC
-     - one file for each mode, ``func`` and ``shift``
+     - ``octans_encap.func.sdc``, ``octans_encap.shift.sdc``
+     - the constraints of each mode as signed off. They source the sign-off command's ``sdc.tcl``
+       for the mean clock arrival.
    * - scan chain description
-     - the 16 chains, their order, lengths and lockup latches
+     - ``octans_encap.scan_chains``
+     - the shift protocol, and for each chain its ports, length, domain segments, lockup latches
+       and every flop in order
    * - hold-repair report
-     - the hold cells and their area, by domain pair and mode
+     - ``hold_repair.txt``
+     - the hold cells and their area by class against the plan, by mode, and by launch and
+       capture clock in each mode
 
-The Liberty figures rest in part on the SRAM macros' typical-only models and are estimates to
-that extent.
+The checks on the ``signoff-5`` views gave these results. The LEF and each Liberty view link in a
+top that instantiates the block once, with the kit, and the session gives no warning. Every pin has
+a timing arc except eleven that have none in functional operation (``scan_clk``, ``test_mode``,
+``scan_en``, both ``desc_tlast`` inputs, the two low address bits of each AXI4-Lite channel and
+bit 0 of both responses). The LEF, the three Liberty views and the RTL top have the same 1,283
+port bits with the same directions and widths. The GDS's top cell has a label on each of the 1,285
+pins, on the pin's layer and within its shape.
+
+Port timing through each view was compared with the flat run at the same corner, on 1,234 ports
+(the resets and scan ports, which ``set_max_delay`` bounds, and the eleven pins without an arc are
+left out). Both sides count the
+budgets from the clock pin and use the SDC's drivers and loads.
+
+.. list-table:: Largest difference of port slack, view against flat, ps (signoff-5)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - check
+     - SS
+     - TT
+     - FF
+   * - input setup, flat without OCV
+     - +2.6
+     - +1.6
+     - +1.1
+   * - input hold, flat without OCV
+     - -2.7
+     - -1.5
+     - -0.9
+   * - output setup, flat without OCV
+     - +4.2
+     - +2.9
+     - +2.0
+   * - input setup, flat with 5% OCV
+     - +42.6
+     - +30.5
+     - +24.4
+   * - input hold, flat with 5% OCV
+     - +30.9
+     - +22.8
+     - +19.2
+   * - output setup, flat with 5% OCV
+     - +51.6
+     - +37.1
+     - +28.9
+   * - output hold, flat with 5% OCV
+     - +374.3
+     - +283.6
+     - +228.5
+
+A positive figure means the view is optimistic. The views agree with the flat timing without OCV
+within 5 ps, but two things are not in them. OpenROAD's ``write_timing_model`` sets the SDC's
+derates aside, so the views carry no OCV and are about 20 to 50 ps optimistic against the
+signed-off timing. It also writes one clock-to-output table for each output, from the longest
+path, so hold at a neighbour of an output cannot be timed through the views. Until the views carry
+both, the chip should time the block's ports with the windows above, or flat with the netlist, the
+SPEF and the functional SDC.
+
+Timing through the SRAM macros rests on their typical-only Liberty views, which serve every
+corner. The flat timing derates their cell delays by 10% early and late, against 5% for the other
+cells, so every timing figure above that involves a macro is an estimate. The macros have no
+layout in the GDS.

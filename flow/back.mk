@@ -94,24 +94,29 @@ routed-picture: $(FLOW_BUILD)/final.gds flow/lib/routed_picture.py
 # Hand-off views
 # ---------------------------------------------------------------------------
 
+VIEW_SDC := flow/$(FLOW_BLOCK).func.sdc flow/$(FLOW_BLOCK).shift.sdc
+
 views: $(FLOW_BUILD)/final.gds $(VIEWS)/$(FLOW_BLOCK).lef $(foreach corner,$(CORNERS),$(VIEWS)/$(FLOW_BLOCK)_$(corner).lib) \
-  $(VIEWS)/scan_chains.txt $(VIEWS)/hold_repair.txt
+  $(VIEWS)/$(FLOW_BLOCK).scan_chains $(VIEWS)/hold_repair.txt
 	cp $(FLOW_BUILD)/final.gds $(VIEWS)/$(FLOW_BLOCK).gds
-	cp $(SDC_FILES) $(VIEWS)/
+	cp $(FLOW_BUILD)/final.spef $(VIEWS)/$(FLOW_BLOCK).spef
+	cp $(VIEW_SDC) $(VIEWS)/
 	@ls -l $(VIEWS)
 
-$(VIEWS)/$(FLOW_BLOCK).lef: $(FLOW_BUILD)/final.odb
+# Abstract LEF and netlist
+$(VIEWS)/$(FLOW_BLOCK).lef: $(FLOW_BUILD)/final.odb flow/lib/views.tcl
 	@mkdir -p $(VIEWS)
 	$(RUN_OPENROAD) flow/lib/views.tcl 2>&1 | tee $(FLOW_BUILD)/logs/views.log > /dev/null
 
 # One session a corner: with several corners loaded the fast view takes the slow clock-to-output
-$(VIEWS)/$(FLOW_BLOCK)_%.lib: $(FLOW_BUILD)/final.odb
+$(VIEWS)/$(FLOW_BLOCK)_%.lib: $(FLOW_BUILD)/final.odb flow/lib/timing_view.tcl
 	@mkdir -p $(VIEWS)
 	VIEW_CORNER=$* $(RUN_OPENROAD) flow/lib/timing_view.tcl 2>&1 | tee $(FLOW_BUILD)/logs/timing_view_$*.log > /dev/null
 
-$(VIEWS)/scan_chains.txt: $(FLOW_BUILD)/final.odb flow/lib/scan_view.tcl
+$(VIEWS)/$(FLOW_BLOCK).scan_chains: $(FLOW_BUILD)/final.odb scripts/write_scan_chains.tcl
 	@mkdir -p $(VIEWS)
-	$(RUN_OPENROAD) flow/lib/scan_view.tcl 2>&1 | tee $(FLOW_BUILD)/logs/scan_view.log > /dev/null
+	SCAN_DB=$< SCAN_CHAINS=$@ $(RUN_OPENROAD) scripts/write_scan_chains.tcl 2>&1 \
+	  | tee $(FLOW_BUILD)/logs/scan_view.log | grep -E '^(FAIL|scan chains)'
 
 $(VIEWS)/hold_repair.txt: $(FLOW_BUILD)/final.odb scripts/check_hold_buffers.tcl
 	@mkdir -p $(VIEWS)

@@ -17,6 +17,7 @@ SYNCHRONIZER_STAGES = (
 
 ELEMENT = re.compile(r"^  (flop|latch) +(\d+) (\S+) +(\S+) +(\S+) +(\S+) +(\S+) +(rise|fall) +([01])$")
 CHAIN = re.compile(r"^chain (\d+) (\S+) (\S+) (\d+) (\d+) (\S+) ([01])$")
+SEGMENT = re.compile(r"^  segment (\S+) +(\d+) +(\d+)$")
 
 
 def parse(path):
@@ -34,8 +35,14 @@ def parse(path):
         if match:
             index, scan_in, scan_out, length, latches, domains, parity = match.groups()
             current = dict(index=int(index), scan_in=scan_in, scan_out=scan_out, length=int(length),
-                           latches=int(latches), domains=domains.split(","), parity=int(parity), elements=[])
+                           latches=int(latches), domains=domains.split(","), parity=int(parity), elements=[],
+                           segments=[])
             chains.append(current)
+            continue
+        match = SEGMENT.match(line)
+        if match and current is not None:
+            domain, first, last = match.groups()
+            current["segments"].append(dict(domain=domain, first=int(first), last=int(last)))
             continue
         match = ELEMENT.match(line)
         if match and current is not None:
@@ -104,6 +111,18 @@ def check(header, chains, expected_chains):
                                 f"at {name} without a lockup latch")
             previous = element
             latch = None
+
+        # Segments name each run of flops in one domain, in order
+        runs = []
+        for element in flops:
+            if runs and runs[-1]["domain"] == element["domain"]:
+                runs[-1]["last"] = element["position"]
+            else:
+                runs.append(dict(domain=element["domain"], first=element["position"], last=element["position"]))
+        if chain["segments"] != runs:
+            described = ", ".join(f"{item['domain']} {item['first']}-{item['last']}" for item in chain["segments"])
+            found = ", ".join(f"{item['domain']} {item['first']}-{item['last']}" for item in runs)
+            failures.append(f"segment: chain {index} describes segments '{described}', its flops run '{found}'")
 
         if flops:
             last = flops[-1]["name"]

@@ -74,12 +74,14 @@ the placed database.
 
 Other targets: `make synth`, `make floorplan`, `make place` (through detailed placement),
 `make model` (regenerates `tests/cases`), `make cts`, `make global_route`, `make detail_route`,
-`make route_eco`, `make gds` and `make views` (the stages after placement), and `make signoff` (everything to GDS and the whole
+`make route_eco`, `make gds` and `make views` (the stages after placement), `make check-views` and `make check-views-bad`
+(the hand-off views' own checks, `doc/integration.rst`), and `make signoff` (everything to GDS and the whole
 sign-off run, which takes hours).
 
 Tools needed on the machine: the `signoff` command (the project's sign-off), Yosys with
 `read_slang`, OpenROAD, Verilator 5, Icarus Verilog 12 or later, KLayout, GNU make, Python 3 with
-its standard library, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
+its standard library, a Python with KLayout's `klayout` module at `$PYTHON_EXE` (for the GDS label
+check), and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 
 ## Contents
 
