@@ -23,7 +23,7 @@ gds: $(FLOW_BUILD)/final.gds
 # ---------------------------------------------------------------------------
 
 $(STAMPS)/cts.hash: $(FLOW_BUILD)/place.odb FORCE
-	@$(STAMP) $@ $< flow/lib/cts.tcl flow/lib/clock_tree.tcl flow/lib/scan_clock.tcl flow/lib/repair.tcl $(BACK_SESSION)
+	@$(STAMP) $@ $< flow/lib/cts.tcl flow/lib/clock_tree.tcl flow/lib/clock_spine.tcl flow/lib/scan_clock.tcl flow/lib/repair.tcl $(BACK_SESSION)
 
 $(FLOW_BUILD)/cts.odb: $(STAMPS)/cts.hash
 	$(RUN_OPENROAD) flow/lib/cts.tcl 2>&1 | tee $(FLOW_BUILD)/logs/cts.log > /dev/null
@@ -155,7 +155,7 @@ check-back-bad:
 	@if CHECK_DB=tests/cases/clock_tree_bad/clock_tree_bad.def CHECK_SDC=tests/cases/clock_tree_bad/clock_tree_bad.sdc \
 	    CHECK_CORNER=SS $(RUN_OPENROAD) scripts/check_clock_tree.tcl > $(FLOW_BUILD)/logs/check_clock_tree_bad.log 2>&1; then \
 	  echo "check_clock_tree passed a bad tree"; exit 1; fi
-	@for item in insertion skew crossing; do grep -q "^FAIL $$item" $(FLOW_BUILD)/logs/check_clock_tree_bad.log \
+	@for item in insertion skew crossing reach; do grep -q "^FAIL $$item" $(FLOW_BUILD)/logs/check_clock_tree_bad.log \
 	  || { echo "bad clock tree: no $$item failure"; exit 1; }; done
 	@if CHECK_DB=tests/cases/hold_buffers_bad/hold_buffers_bad.def CHECK_REPORT=$(FLOW_BUILD)/logs/hold_repair_bad.txt \
 	    $(RUN_OPENROAD) scripts/check_hold_buffers.tcl > $(FLOW_BUILD)/logs/check_hold_buffers_bad.log 2>&1; then \
@@ -179,7 +179,7 @@ check-back-bad:
 signoff: views
 	@status=0; signoff run signoff/$(FLOW_BLOCK).toml || status=1; \
 	rm -f $(SCAN_BUILD)/final.odb; \
-	for target in check-back check-back-bad check-floorplan check-scan four-state; do \
+	for target in check-back check-back-bad check-floorplan check-scan four-state check-views check-views-bad; do \
 	  echo "=== $$target"; \
 	  $(MAKE) --no-print-directory -k -o $(FLOW_BUILD)/final.odb $$target SCAN_DB=$(FLOW_BUILD)/final.odb \
 	    || { echo "FAILED: $$target"; status=1; }; \

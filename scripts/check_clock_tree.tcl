@@ -91,6 +91,37 @@ if {[dict size $crossing] == 0} {
   }
 }
 
+# Every register clock pin within reach of the cell that drives its net
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set far 0
+set farthest {0.0 none}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {![get_property $pin is_register_clock]} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} continue
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { set driver [$other getInst] }
+  }
+  if {$driver eq ""} continue
+  set sink_box [[$iterm getInst] getBBox]
+  set driver_box [$driver getBBox]
+  set distance [expr {(abs(([$sink_box xMin] + [$sink_box xMax]) - ([$driver_box xMin] + [$driver_box xMax]))
+    + abs(([$sink_box yMin] + [$sink_box yMax]) - ([$driver_box yMin] + [$driver_box yMax]))) / 2.0 / $dbu}]
+  if {$distance > [lindex $farthest 0]} { set farthest [list $distance [get_full_name $pin] [$driver getName]] }
+  if {$distance > $clock_sink_reach_um} {
+    incr far
+    puts [format "far sink %s %.1f um from %s" [get_full_name $pin] $distance [$driver getName]]
+  }
+}
+puts [format "%-8s clock sinks over %.0f um from their driver: %d, farthest %.1f um (%s)" $corner $clock_sink_reach_um \
+  $far {*}[lrange $farthest 0 1]]
+if {$far} {
+  fail reach "$far clock sinks farther than $clock_sink_reach_um um from their driver, up to [format %.1f [lindex $farthest 0]] um at [lindex $farthest 1]"
+}
+
 foreach failure $failures { puts "FAIL $failure" }
 puts "clock tree check $corner: [llength $failures] failures"
 exit [expr {[llength $failures] ? 1 : 0}]

@@ -3,6 +3,7 @@
 source flow/lib/common.tcl
 source flow/lib/corners.tcl
 source flow/lib/clock_tree.tcl
+source flow/lib/clock_spine.tcl
 source flow/$::env(FLOW_BLOCK)/back.tcl
 load_corner_stage place {ss SS}
 read_mode_sdc [dict get $mode_sdc func] 0
@@ -27,13 +28,38 @@ set roots [clock_mux_nets $scan_domains]
 puts "clock roots [lmap net $roots { $net getName }]: [unbuffer_clock_nets $roots] buffers removed"
 set macro_clocks [detach_macro_clocks $roots]
 
-clock_tree_synthesis {*}$cts_args
+# Clock gates split into leaf drivers, a spine for the core tree, then the builder's trees below each tap
+set tree_nets {}
+foreach root $roots {
+  lassign [clock_loads $root] registers gates
+  set gates [split_clock_gates $gates $clock_gate_bin_um $clock_gate_sinks]
+  if {[dict exists $clock_spine_regions [$root getName]]} {
+    set taps [build_spine $root [dict get $clock_spine_regions [$root getName]] $clock_spine_buffer]
+  } else {
+    set taps [list $root]
+  }
+  puts "[$root getName]: [llength $taps] taps, [llength $gates] clock gates"
+  lappend tree_nets {*}$taps
+}
+clock_tree_synthesis {*}$cts_args -clk_nets [join [lmap net $tree_nets { $net getName }] " "]
 set_propagated_clock [all_clocks]
+
+# Sinks far from their leaf driver move to a nearer leaf of the same gate or root
+close [open $build/reports/cts_sinks.txt w]
+set far {}
+foreach root $roots {
+  lappend far {*}[move_far_sinks $root $clock_sink_reach_um $build/reports/cts_sinks.txt]
+}
+puts "clock sinks beyond $clock_sink_reach_um um of their driver: [llength $far]"
 estimate_parasitics -placement
 
 # Late and early leaves of the core tree
-set core_root [[ord::get_db_block] findNet [lindex $balanced_tree 0]]
-puts "leaf delay cells: [balance_leaves $core_root {*}[lrange $balanced_tree 1 end] $build/reports/cts_balance.txt]"
+lassign $balanced_tree core_root window radius delay_cell passes
+set core_root [$block findNet $core_root]
+set arrivals [lsort -real [lmap pin [subtree_register_clocks $core_root] { clock_arrival $pin }]]
+set middle [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+puts "leaf delay cells: [balance_leaves $core_root [expr {$middle + $window}] [expr {$middle - $window}] $radius \
+  $delay_cell $passes $build/reports/cts_balance.txt]"
 
 # cfg tree root delayed onto the core tree at the crossing registers
 lassign $matched_trees own_root reference_root

@@ -43,7 +43,7 @@ store_crossing $build/reports/congestion.txt
 
 estimate_parasitics -global_routing
 write_corner_report $build/reports/global_route_before.txt "Global route before repair, func mode, route parasitics, 5% OCV"
-repair_design
+repair_design {*}$route_repair_design_args
 repair_timing -setup {*}$setup_repair_args -setup_margin $route_setup_margin_ps
 repair_timing -hold {*}$hold_repair_args -hold_margin [dict get $hold_margin_ps route_func]
 global_route -start_incremental

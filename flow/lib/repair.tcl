@@ -10,7 +10,11 @@ read_mode_sdc [dict get $flow_modes $mode]
 set_dont_use $dont_use
 unset_dont_use $hold_cells
 
+# The clock gates' copies share their enable and test-enable nets. In the tree stage's own session this
+# crashed once gates had been moved off the builder's buffers, so it runs here on the saved database.
 estimate_parasitics -placement
+repair_design
+
 write_corner_report $build/reports/$::env(REPAIR_TO)_before.txt \
   "Before repair, $mode mode, placement parasitics, 5% OCV"
 if {$mode eq "func"} {

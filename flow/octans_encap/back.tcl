@@ -9,15 +9,22 @@ set cts_args [list -root_buf BUFx24_ASAP7_75t_SL -tree_buf BUFx16f_ASAP7_75t_SL 
 set clock_ports {u_core_clock_mux core_clk u_cfg_clock_mux cfg_clk u_tx_clock_mux tx_clk}
 set clock_mux_flavour SL
 set clock_port_buffer BUFx4f_ASAP7_75t_SL
-set clock_gate_cell ICGx3_ASAP7_75t_SL
-# The tree builder leaves the far ends of the 390 um core about 100 ps apart. Leaf buffers and clock gates
-# clocked after 330 ps move onto an earlier buffer of their branch within 120 um, and leaves clocked before
-# 285 ps get a delay cell, in up to four passes (root, late, early, radius, delay cell, passes).
-# A late limit of 325 ps did not settle: 475 delay cells and 383 ps.
-set balanced_tree {core_clock 330 285 120 BUFx4_ASAP7_75t_SL 4}
-# Macro clock pins lead their launch registers by about half the skew budget, which pays the macros'
-# 50 ps input hold and the read path, and leaves half the budget for the registers' own spread
-set macro_clock_early_ps 35
+# Clock gates serve as leaf drivers: each is split into copies of at most 20 registers within 15 um, which
+# the tree builder clusters with the registers of their region
+set clock_gate_cell ICGx5_ASAP7_75t_SL
+set clock_gate_bin_um 15
+set clock_gate_sinks 20
+# The core tree starts from a spine along the strip, from the centre to one tap in each 46 um region; the
+# tree builder makes each tap's tree over its own region
+set clock_spine_regions {core_clock 8}
+set clock_spine_buffer BUFx24_ASAP7_75t_SL
+# Leaves and gates whose registers are clocked more than 20 ps after the median move onto an earlier buffer
+# of their branch within 120 um, and leaves clocked more than 20 ps before it get a delay cell, in up to
+# four passes (root, window, radius, delay cell, passes)
+set balanced_tree {core_clock 20 120 BUFx4_ASAP7_75t_SL 4}
+# Macro clock pins lead their launch registers a little, which pays part of the macros' 50 ps input hold
+# while the whole skew, macro pins included, stays within its budget
+set macro_clock_early_ps 20
 # A radius that reaches the trunk levels, whose arrivals are early enough
 set macro_clock_radius_um 80
 # Each macro clock pin (25 fF) gets a buffer of its own, about 35 ps at SS
@@ -41,6 +48,9 @@ set hold_repair_args {-max_buffer_percent 30}
 # margin after the trees put 12,913 shift endpoints under repair, so shift is now repaired again at global
 # route instead.
 set hold_margin_ps {cts_func 5 cts_shift 5 route_func 15 route_shift 15}
+# Slew and capacitance margins at global route, as at placement: the routed loads of the merge unit's scan
+# flops (SDFHx1, QN only) grew past the slew limit at SS in signoff-5 where the estimate had met it
+set route_repair_design_args {-slew_margin 20 -cap_margin 20}
 # Setup margin (ps) at global route: routed setup at SS came out 72 ps below the global-route figure in
 # signoff-3, on weak drivers whose routed loads grew around the merge unit
 set route_setup_margin_ps 20

@@ -1,0 +1,229 @@
+# Clock spine along the strip's long axis, and clock gates split into leaf drivers
+
+# Region index of a point, regions of equal width across the core
+proc region_of {x core count} {
+  set width [expr {([$core xMax] - [$core xMin]) / double($count)}]
+  return [expr {min($count - 1, max(0, int(($x - [$core xMin]) / $width)))}]
+}
+
+# Register and macro clock loads of a net, with the clock gates on it kept apart
+proc clock_loads {net} {
+  set registers {}
+  set gates {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gates [$iterm getInst]
+    } else {
+      lappend registers $iterm
+    }
+  }
+  return [list $registers $gates]
+}
+
+proc centroid {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {round($sum_x / [llength $iterms])}] [expr {round($sum_y / [llength $iterms])}]]
+}
+
+# Each clock gate is split into copies that clock at most size registers within a square of bin_um, placed
+# among them, with the same inputs. The copies then serve as leaf drivers, so a gated register is no deeper
+# in the tree than a free one; a gate with a tree of its own would span the strip and add levels.
+proc split_clock_gates {gates bin_um size} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bin [expr {round($bin_um * $dbu)}]
+  set result {}
+  foreach gate $gates {
+    set output [[$gate findITerm GCLK] getNet]
+    set bins {}
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      dict lappend bins "[expr {$x / $bin}] [expr {$y / $bin}]" $iterm
+    }
+    set groups {}
+    foreach loads [dict values $bins] {
+      set loads [lsort -command compare_y $loads]
+      set parts [expr {int(ceil([llength $loads] / double($size)))}]
+      set step [expr {int(ceil([llength $loads] / double($parts)))}]
+      for {set first 0} {$first < [llength $loads]} {incr first $step} {
+        lappend groups [lrange $loads $first [expr {$first + $step - 1}]]
+      }
+    }
+    set index 0
+    foreach loads $groups {
+      if {$index == 0} {
+        set copy $gate
+      } else {
+        set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$index]
+        foreach iterm [$gate getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+          }
+        }
+        set net [odb::dbNet_create $block [$output getName]_$index]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        foreach load $loads {
+          $load disconnect
+          $load connect $net
+        }
+      }
+      $copy setLocation {*}[centroid $loads]
+      $copy setPlacementStatus PLACED
+      lappend result $copy
+      incr index
+    }
+  }
+  return $result
+}
+
+proc compare_y {a b} {
+  lassign [$a getAvgXY] found ax ay
+  lassign [$b getAvgXY] found bx by
+  return [expr {$ay < $by ? -1 : ($ay > $by ? 1 : 0)}]
+}
+
+# Spine along a line through the middle of the core: a root buffer beside the root net's driver feeds the
+# centre of the line, and each level below halves its span, down to a tap in the middle of each region.
+# Every load of the root net moves to the tap of its region. Returns the tap nets.
+proc build_spine {root_net count buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+  set x_min [expr {[$core xMin] / double($dbu)}]
+  set width [expr {([$core xMax] - [$core xMin]) / double($dbu)}]
+  set name [$root_net getName]
+
+  set loads [lmap iterm [$root_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  foreach iterm $loads { $iterm disconnect }
+
+  lassign [[net_driver $root_net] getAvgXY] found driver_x driver_y
+  set root [add_buffer $root_net {} $buffer_cell [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}] \
+    ${name}_spine_root]
+  set level [list [spine_buffer $root $buffer_cell [expr {$x_min + $width / 2.0}] $y ${name}_spine_centre]]
+  set span [expr {$width / 2.0}]
+  while {[llength $level] < $count} {
+    set span [expr {$span / 2.0}]
+    set next {}
+    foreach net $level {
+      set x [expr {[lindex [[[net_driver $net] getInst] getLocation] 0] / double($dbu)}]
+      foreach side {-1 1} {
+        set tap [expr {2 * [llength $level] >= $count}]
+        set label [expr {$tap ? "tap_[llength $next]" : "spine_[llength $level]_[llength $next]"}]
+        lappend next [spine_buffer $net $buffer_cell [expr {$x + $side * $span}] $y ${name}_$label]
+      }
+    }
+    set level $next
+  }
+  set taps $level
+
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    $iterm connect [lindex $taps [region_of $x $core $count]]
+  }
+  return $taps
+}
+
+# A clock buffer at x y (um) driven by net; returns its output net
+proc spine_buffer {net buffer_cell x y name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+# Register clock pins farther than reach_um from the driver of their net. Each moves to the nearest tree
+# net of the same gate or root whose driver is within reach; those with none get a new leaf buffer beside
+# them on the input of their own. Returns the pins left far.
+proc move_far_sinks {root_net reach_um report_file} {
+  global dbu
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set leaves {}
+  foreach entry [concat [branch_buffers $root_net] [branch_gates $root_net]] {
+    lassign $entry inst branch
+    set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || ![llength [net_register_clocks $net]]} continue
+    set owner [expr {$pin eq "GCLK" ? [$inst getName] : $branch}]
+    dict lappend leaves $owner [list $inst $net]
+  }
+  set report [open $report_file a]
+  set far {}
+  set stranded {}
+  dict for {owner nets} $leaves {
+    foreach entry $nets {
+      lassign $entry driver net
+      lassign [$driver getLocation] driver_x driver_y
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK" || [$iterm getInst] eq $driver} continue
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+        if {$distance <= $reach_um} continue
+        set best ""
+        foreach candidate $nets {
+          lassign $candidate other other_net
+          lassign [$other getLocation] other_x other_y
+          set other_distance [expr {(abs($x - $other_x) + abs($y - $other_y)) / double($dbu)}]
+          if {$other_distance <= $reach_um && ($best eq "" || $other_distance < [lindex $best 1])} {
+            set best [list $other_net $other_distance $other]
+          }
+        }
+        set pin [[$iterm getInst] getName]/CLK
+        if {$best eq ""} {
+          dict lappend stranded [$driver getName] [list $iterm $distance]
+          continue
+        }
+        $iterm disconnect
+        $iterm connect [lindex $best 0]
+        puts $report [format "%-60s %-40s %7.1f um  moved to %s at %.1f um" $pin [$driver getName] $distance \
+          [[lindex $best 2] getName] [lindex $best 1]]
+      }
+    }
+  }
+
+  # Sinks with no leaf in reach get a buffer of their own beside them, a sibling of their leaf buffer
+  set index 0
+  dict for {name entries} $stranded {
+    set driver [$block findInst $name]
+    set loads [lmap entry $entries { lindex $entry 0 }]
+    set master [[$driver getMaster] getName]
+    if {![string match BUF* $master]} {
+      foreach entry $entries {
+        lassign $entry iterm distance
+        puts $report [format "%-60s %-40s %7.1f um  no driver within %.0f um" [[$iterm getInst] getName]/CLK $name \
+          $distance $reach_um]
+        lappend far [[$iterm getInst] getName]/CLK
+      }
+      continue
+    }
+    lassign [centroid $loads] x y
+    set sibling [add_buffer [[$driver findITerm A] getNet] $loads $master [expr {$x / double($dbu)}] \
+      [expr {$y / double($dbu)}] clock_sibling_[incr index]]
+    $sibling setSigType CLOCK
+    foreach entry $entries {
+      lassign $entry iterm distance
+      puts $report [format "%-60s %-40s %7.1f um  moved to new clock_sibling_%d" [[$iterm getInst] getName]/CLK $name \
+        $distance $index]
+    }
+  }
+  close $report
+  return $far
+}
+
