@@ -1,0 +1,181 @@
+Core clock tree from a spine
+============================
+
+These trials took the placed database of ``signoff-5`` (RTL 18044df) through ``flow/lib/cts.tcl`` in
+scratch builds, and measured each tree with ``scripts/check_clock_tree.tcl`` at SS with placement
+parasitics (clock wires estimated on M5), midway between early and late, every sink counted, macro
+clock pins included. The check reads the same figure as at sign-off, where ``signoff-5``'s routed and
+extracted tree came out 21 ps under its placement estimate (420.5 against 441.6 ps at SS). Timing
+through the SRAMs rests on their typical-only views and is an estimate.
+
+Cause
+-----
+
+The tree of ``signoff-5`` reached 441.6 ps at SS with 95.0 ps of skew at the tree stage. Its latest
+path shows the three faults of its topology::
+
+    u_core_clock_mux.c2_                 AO21x2_ASAP7_75t_SL   (218.7, 94.8)   79.3
+    delaybuf_29_core_clk .. delaybuf_32  BUFx24_ASAP7_75t_SL   four in a row  187.9
+    clkbuf_0_core_clock_regs             BUFx24_ASAP7_75t_SL   (176.8, 48.9)  234.0
+    clkbuf_1_0_0 .. clkbuf_4_3__f        BUFx16f/BUFx24        down, west, east  342.4
+    clkbuf_leaf_44_core_clock_regs       BUFx16f_ASAP7_75t_SL  (271.1, 51.8)  438.9
+
+The tree builder counts the 30 clock gates as macro sinks and gives them a tree of their own. Their
+subtrees, one per gate and up to 211 um wide (``u_merge.u_stage7_gate``), made that tree late, so the
+builder delayed the register tree by four BUFx24 delay buffers (130 ps) to match. Below that, the
+H-tree ran west and back east on the 4:1 strip and ended in a 112 um wire into a leaf.
+
+Fix
+---
+
+``flow/lib/clock_spine.tcl`` builds the top of the core tree itself. A BUFx24 beside the multiplexer
+feeds the centre of a line through the middle of the core, and each level below halves its span, down
+to one tap in the middle of each of eight 46 um regions. Every register moves to the tap of its region,
+and the builder makes the tree below each tap (``clock_tree_synthesis -clk_nets``). Each clock gate is
+split beforehand into copies that clock at most 20 registers within a 15 um square, placed among them,
+with the same enable and test-enable nets. The copies stay sinks of their region's tree, where the
+builder clusters them like registers, so a gated register is as deep as a free one and no gate has a
+tree of its own. Sinks farther than 30 um from their leaf driver then move to a leaf in reach, or get a
+sibling buffer of their own. The gate copies' enable nets are repaired in the sessions after the tree.
+
+The committed tree's latest path at SS::
+
+    u_core_clock_mux.c2_                 AO21x2_ASAP7_75t_SL   (218.7, 94.8)   56.6
+    core_clock_spine_root                BUFx24_ASAP7_75t_SL   (219.1, 94.8)   80.2
+    core_clock_spine_centre              BUFx24_ASAP7_75t_SL   (189.2, 49.7)  122.2
+    core_clock_spine_1_1                 BUFx24_ASAP7_75t_SL   (281.7, 49.7)  170.7
+    core_clock_spine_2_2                 BUFx24_ASAP7_75t_SL   (235.4, 49.7)  203.9
+    core_clock_tap_4                     BUFx24_ASAP7_75t_SL   (212.4, 49.7)  229.7
+    clkbuf_0_core_clock_tap_4_net        BUFx24_ASAP7_75t_SL   (212.8, 52.1)  254.9
+    clkbuf_2_2__f_core_clock_tap_4_net   BUFx24_ASAP7_75t_SL   (207.0, 72.9)  288.5
+    clkbuf_leaf_13_core_clock_tap_4_net  BUFx16f_ASAP7_75t_SL  (200.6, 80.2)  322.8
+    u_merge.u_queue.u_tail_gate.u_cell_1 ICGx5_ASAP7_75t_SL    (198.8, 78.6)  354.9
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - core insertion SS (ps)
+     - core skew SS (ps)
+     - cfg insertion SS (ps)
+     - core/cfg SS (ps)
+   * - ``signoff-5``: tree builder with balanced leaves
+     - 441.6
+     - 95.0
+     - 408.9
+     - 29.2
+   * - spine to 8 taps; one gate copy per region, each with the builder's tree, on its tap
+     - 366.5
+     - 98.3
+     - 336.8
+     - 34.7
+   * - gates split into copies of 20 registers, hung after the builder's trees on the tree net in reach
+     - 442.3
+     - 273.7
+     - 401.4
+     - 163.3
+   * - gates split into copies of 20 registers, sinks of the region trees (committed)
+     - 356.2
+     - 44.6
+     - 344.8
+     - 46.7
+   * - the same with 4 regions
+     - 360.5
+     - 59.3
+     - 343.0
+     - 59.3
+   * - the same, each gate then moved off its leaf buffer onto the net before it
+     - 366.4
+     - 82.9
+     - 358.2
+     - 81.4
+   * - committed, with macro clusters of 10 within 40 um
+     - 357.3
+     - 52.2
+     - 344.9
+     - 47.8
+   * - and register clusters of 30 within 60 um
+     - 357.3
+     - 52.2
+     - 344.9
+     - 47.9
+   * - committed without the root buffer beside the multiplexer
+     - 366.6
+     - 44.6
+     - 364.0
+     - 41.8
+   * - committed with 16 regions
+     - 376.4
+     - 49.1
+     - 364.0
+     - 42.4
+   * - committed with gate copies of 32 registers within 20 um
+     - 365.1
+     - 70.3
+     - 340.9
+     - 42.0
+   * - committed with a BUFx12f at the clock ports in place of the BUFx4f
+     - 358.9
+     - 44.6
+     - 345.8
+     - 48.4
+
+The committed tree measures 284.8 ps and 37.0 ps at TT and 248.0 ps and 33.6 ps at FF, with the core/cfg
+crossing at 48.7 and 51.7 ps. No sink is over 30 um from its driver (27.5 um at most). In the third row the
+merge unit's regions, almost all gated, had no tree net near the gates, which fell back on spine buffers
+at 128 ps. Moving gates one level up loaded the nets before them with up to 40 pins each. Without the root
+buffer the multiplexer's AO21x2 drives 75 um itself, and 16 regions add a spine level that the smaller
+region trees do not repay. Larger gate copies leave fewer sinks to the builder but drive their registers
+more slowly, and a larger port buffer loads the port's own driver more.
+
+The committed tree still reads 6.2 ps over the 350 ps target at SS here. The spine takes 173 ps from the
+multiplexer to the taps over 236 um of wire estimated on M5, which is near the shortest path from the
+core_clk pin to the far regions.
+
+Through global route
+--------------------
+
+Run ``tree-2`` took the committed tree through the repairs after the tree and global route, at 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (func, SS unless named)
+     - ``signoff-5``
+     - ``tree-2``
+   * - setup after the tree's repair (ps, placement parasitics)
+     - 0.4
+     - -1.2 on 2 endpoints
+   * - setup at global route before repair (ps)
+     - -132.0 on 219 endpoints
+     - -44.8 on 145 endpoints
+   * - hold at FF at global route before repair (ps)
+     - -37.8 on 232 endpoints
+     - -15.5 on 126 endpoints
+   * - slew and capacitance repair at global route
+     - 30 nets, 64 buffers (no margin)
+     - 115 nets, 253 buffers (20% margins)
+   * - setup at global route after repair (ps)
+     - -7.6 on 1 endpoint
+     - -0.4 on 1 endpoint
+   * - hold at FF at global route after repair, func and shift (ps)
+     - -2.2 and +15.0
+     - +11.7 and +15.0
+   * - hold buffers inserted after the tree, at global route and in shift there
+     - 2,440, 21 and 180
+     - 1,499, 2,146 and 90
+
+With global-route parasitics on ``tree-2``'s global-route database, core_clk reads 311.1 to 360.9 ps at SS
+(skew 49.8 ps) against 311.6 to 356.2 ps estimated with placement parasitics on the same database. The
+spine's taps come 3 ps earlier (226.4 against 229.8 ps), and the leaves later. The guides of the clock
+nets lie mostly on M2 and M3 (about 9,500 and 8,800 um, against 4,300 on M5 and 3,900 on M6), because
+global route keeps the clock layers (M5 to M7) for the nets above the leaves and routes each leaf net as
+a signal. The 73 ps of growth named for ``signoff-5`` compared two placements (the tree-stage figure
+came from ``back-clock-balance`` on the placement of ``signoff-1``); on ``signoff-5``'s own database its
+routed tree read 21 ps under the placement estimate.
+
+Global route left no overflow. The setup margin of 20 ps that global route's repair aims at was not
+reached, so the routed ECO's flavour swaps remain the last step for setup.
