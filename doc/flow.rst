@@ -198,25 +198,35 @@ The stages after placement start from ``build/flow/place.odb`` and are driven by
 ``flow/lib/corners.tcl``.
 
 Clock trees (``make cts``). The clock multiplexers are placed beside their clock ports and fixed,
-with a buffer between each port and its multiplexer,
-every clock gate becomes an ICGx3 in SLVT, and the tree builder starts from bare nets below the
-multiplexers with the macros' clock pins taken off. The tree builder balances by levels, and on a
-core 390 um long it leaves the far ends about 100 ps apart, so ``balance_leaves`` then moves late
-leaf buffers and clock gates onto an earlier buffer of their own branch and puts a delay cell in
-front of early leaves. It keeps the pass with the least spread and undoes the rest. The cfg tree's
-root then gets delay buffers until the core/cfg crossing registers are clocked together, and each
-macro clock pin is hung on the register tree through a buffer of its own, at the tree net that
-makes it lead its launch registers by 35 ps, with delay cells where the nearest net leads too
-far. ``flow/lib/scan_clock.tcl`` then buffers scan_clk to the three multiplexers and matches the
+with a buffer between each port and its multiplexer, and the macros' clock pins are taken off the
+roots. Every clock gate is split into copies of an ICGx5 in SLVT, each clocking at most 20 registers
+within a 15 um square and placed among them, with the gate's own enable and test-enable nets. The core
+tree then starts from a spine that we build ourselves (``flow/lib/clock_spine.tcl``): a BUFx24 beside
+the multiplexer feeds the centre of a line through the middle of the core, and each level below halves
+its span, down to a tap in the middle of each of eight 46 um regions. The tree builder makes the tree
+below each tap from the region's registers and gate copies together, and the cfg and tx trees from
+their roots. On the 4:1 strip the builder alone ran its H-tree across the core and back, and it
+treated the gates as macro sinks with subtrees of their own, which it matched with 130 ps of delay
+buffers on the register tree (``runs/tree-spine.rst``). Any register left more than 30 um from its
+leaf driver moves to a leaf in reach, or gets a sibling buffer beside it; the clock-tree check lists
+any left. ``balance_leaves`` then moves leaves and gates clocked more than 20 ps after the median
+onto an earlier buffer of their branch, and puts a delay cell in front of leaves more than 20 ps
+before it. The cfg tree's root gets delay buffers until the core/cfg crossing registers are clocked
+together, and each macro clock pin is hung on the register tree through a buffer of its own, at the
+tree net that makes it lead its launch registers by 20 ps, with delay cells where the nearest net
+leads too far. ``flow/lib/scan_clock.tcl`` then buffers scan_clk to the three multiplexers and matches the
 branches. Hold repair follows in shift, then setup and hold repair in func, with the HB delay
-cells allowed, to a hold margin of 5 ps in both modes. In ``signoff-3`` shift hold, repaired only
+cells allowed, to a hold margin of 5 ps in both modes, after a design repair that buffers the gate
+copies' shared enable nets. In ``signoff-3`` shift hold, repaired only
 here, lost 30 ps to the routed clock wires, and a 30 ps margin here put 12,913 shift endpoints under
 repair, so shift hold is repaired again at global route instead.
 
 Routing (``make global_route``, ``make detail_route``). Global route uses per-layer capacity
 adjustments (M2 0.3, M3 0.25, M4 0.2, M5 to M7 0.1), reports the nets over the easternmost
-template bank on M6 (review finding R14), and repairs with route parasitics to a setup margin of
-20 ps and a hold margin of 15 ps. In ``signoff-3`` routed setup at SS came out 72 ps below the
+template bank on M6 (review finding R14), and repairs with route parasitics: slew and capacitance
+with 20% margins as at placement, then setup to a margin of 20 ps and hold to 15 ps. In
+``signoff-5`` the merge unit's scan flops, whose routed loads grew, broke the slew limit at SS on
+136 pins, which the routed ECO cannot mend. In ``signoff-3`` routed setup at SS came out 72 ps below the
 global-route figure and FF hold 12 ps below it. ASAP7 states no
 antenna rules, so the antenna checks find nothing and no diode is placed. Signals route on M2 to
 M7 and clocks on M5 to M7. The detailed router stops after its pass 24 at the latest, or once no violation is left, and writes its
