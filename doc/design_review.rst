@@ -278,6 +278,38 @@ Faults found in the flow and the sign-off target while closing the design, each 
      - severity
      - fix, or reason for none
      - test or run that covers it
+   * - C1
+     - The core tree on the 4:1 strip: the tree builder counted the 30 clock gates as macro sinks
+       with subtrees of their own, up to 211 um wide, and delayed the register tree by four BUFx24
+       delay buffers (130 ps) to match them; its H-tree then ran west and back east and ended in a
+       112 um wire into a leaf. Routed, core_clk reached 420.5 ps at SS with 92.7 ps of skew
+       (``signoff-5``).
+     - major
+     - A spine of our own from the multiplexer along the middle of the core to one tap in each
+       46 um region, the builder's tree below each tap, and each clock gate split into copies of
+       at most 20 registers that the builder clusters like registers (``flow/lib/clock_spine.tcl``,
+       ``runs/tree-spine.rst``).
+     - The project's clock-tree check at SS, TT and FF on the routed database of the closing run
+       (``runs/closing-1.rst``)
+   * - C2
+     - A sink far from its leaf driver: ``u_store.u_bank5.macro_we`` hung on a leaf buffer 77 um
+       away, which gave the clock slew, the skew and the hold miss of ``signoff-5``.
+     - major
+     - The tree stage moves every register more than 30 um from its leaf driver to a leaf in
+       reach, or gives it a sibling buffer beside it, and lists any left in
+       ``build/flow/reports/cts_sinks.txt``. The project's clock-tree check fails on any register
+       clock pin farther than 30 um from the cell that drives its net.
+     - ``make check-back-bad``: the bad tree's register 38.4 um from its delay cell fails with
+       ``FAIL reach``. The closing run's check on the routed database.
+   * - C3
+     - Slew and capacitance were repaired after global route without margins, so loads that grew
+       in detailed routing (the merge unit's SDFHx1 scan flops, QN only) broke the slew limit at SS
+       on 136 pins, and the routed ECO swaps flavours only and cannot size or buffer.
+     - major
+     - Global route repairs slew and capacitance with 20% margins, as placement does. On the
+       ``signoff-5`` placement that found 115 nets and added 253 buffers, against 30 nets and 64
+       buffers without margins.
+     - Sign-off ``electrical`` on the closing run, with no pending row (``runs/closing-1.rst``)
    * - C4
      - A sign-off run resumed with ``make -o build/flow/global_route.odb signoff`` began to rebuild
        the clock trees (``signoff-5``). The project checks run in makes of their own, which are
@@ -298,3 +330,11 @@ Faults found in the flow and the sign-off target while closing the design, each 
        insertion and skew recorded for ``signoff-5``, and the others pass. The clock-tree,
        hold-buffer, SLVT and floorplan checks each fail with ``FAIL input`` on a folder without
        its database.
+   * - C5
+     - The README's placed picture was of run ``place-lane-fix`` (RTL b96af3a), before the
+       windowed packer, and its routed picture of ``signoff-5``.
+     - minor
+     - Both pictures come from the closing run: the placed one from its ``place.odb`` by ``make
+       picture``, the routed one from its GDS by ``make routed-picture``.
+     - ``runs/octans_encap_placed.png`` and ``runs/octans_encap_routed.png``, named in the README
+       with the run and commit

@@ -235,14 +235,18 @@ be read while it runs; what is left after the last pass stays in the routed data
 A second global-route session (``flow/lib/route_repair.tcl``) rebuilds the routes in shift mode and
 repairs shift hold with route parasitics, at a margin of 15 ps.
 
-Routed ECO (``make route_eco``, ``flow/lib/route_eco.tcl``), five sessions. The first extracts the
+Routed ECO (``make route_eco``, ``flow/lib/route_eco.tcl``), six sessions. The first extracts the
 routed database and writes the parasitics, and saves nothing, because extraction rewrites the routed
-wires in memory and a database saved after it has lost the router's patches. At SS, every cell on
-the worst path to each failing setup endpoint then moves one threshold flavour faster (RVT to LVT to
-SLVT), for up to six rounds. At FF, in func and then in shift, every cell on the worst path to each
-failing hold endpoint moves one flavour slower. A last session at SS moves back any such cell that
-lies on a failing setup path. Every flavour of a cell has the same size and pin shapes in the kit's
-LEF, so no wire moves; flops and the HB delay cells are barred cells and stay as they are.
+wires in memory and a database saved after it has lost the router's patches. At SS, the driver of
+every pin over its slew limit then moves one threshold flavour faster (RVT to LVT to SLVT), flops
+included, for up to six rounds; in the closing run nine drivers, most of them the merge unit's SDFHx1
+scan flops, cleared 77 pins. Every cell on the worst path to each failing setup endpoint then moves
+one flavour faster in the same way. At FF, in func and then in shift, every cell on the worst path to
+each failing hold endpoint moves one flavour slower, except the slew repairs. A last session at SS
+moves back any such cell that lies on a failing setup path. Every flavour of a cell has the same size
+and pin shapes in the kit's LEF, so no wire moves. The HB delay cells take every flavour here: in the
+closing run the north inputs' paths into the ingress frame buffers carried three HB4xp67 each, with
+over 100 ps of hold to spare at FF, and missed setup at SS by 8.9 ps until they moved to LVT.
 ``build/flow/reports/route_eco.txt`` lists each round. A miss that needs a new cell is left for a
 change before routing.
 

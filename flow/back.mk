@@ -59,7 +59,7 @@ $(STAMPS)/route_eco.hash: $(FLOW_BUILD)/route.odb FORCE
 	@$(STAMP) $@ $< flow/lib/route_eco.tcl $(BLOCK_DIR)/eco.tcl $(BACK_SESSION)
 
 $(FLOW_BUILD)/route_eco.odb: $(STAMPS)/route_eco.hash
-	@for step in extract setup hold_func hold_shift check; do \
+	@for step in extract slew setup hold_func hold_shift check; do \
 	  ECO_STEP=$$step $(RUN_OPENROAD) flow/lib/route_eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/route_eco_$$step.log > /dev/null \
 	    || exit 1; \
 	done
@@ -177,7 +177,7 @@ check-back-bad:
 # final.odb as old, so that the scan targets copy it as it stands and no stage is remade. The scan copy
 # is removed first, because make keeps a copy of a file that it takes as old.
 signoff: views
-	@status=0; signoff run signoff/$(FLOW_BLOCK).toml || status=1; \
+	@status=0; signoff run signoff/$(FLOW_BLOCK).toml $(SIGNOFF_ARGS) || status=1; \
 	rm -f $(SCAN_BUILD)/final.odb; \
 	for target in check-back check-back-bad check-floorplan check-scan four-state check-views check-views-bad; do \
 	  echo "=== $$target"; \

@@ -1,6 +1,7 @@
-# Routed ECO stage, one step (ECO_STEP) a session: extraction, then setup at SS by threshold-flavour swaps
-# on the failing paths, then hold at FF in each mode by swaps the other way, then a setup check at SS that
-# undoes any hold swap on a path that fails. Every flavour of a cell has the same size and pin shapes, so no
+# Routed ECO stage, one step (ECO_STEP) a session: extraction, then slew at SS by faster flavours of the
+# drivers over the limit, then setup at SS by threshold-flavour swaps on the failing paths, then hold at FF
+# in each mode by swaps the other way, then a setup check at SS that undoes any hold swap on a path that
+# fails. Every flavour of a cell has the same size and pin shapes, so no
 # wire moves and the routed database stays as it is apart from the masters. The parasitics are extracted
 # once, since the kit has one set of extraction rules for every corner. Extraction drops the router's
 # patches from the database in memory, so the session that extracts saves nothing.
@@ -12,19 +13,22 @@ source flow/$::env(FLOW_BLOCK)/eco.tcl
 set step $::env(ECO_STEP)
 set spef $build/route_eco.spef
 set hold_list $build/reports/route_eco_hold_cells.txt
+set slew_list $build/reports/route_eco_slew_cells.txt
 if {$step eq "extract"} {
   read_corner_views {ss SS}
   read_db $build/route.odb
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
   close [open $hold_list w]
+  close [open $slew_list w]
   exit
 }
 
-lassign [dict get {setup {SS func} hold_func {FF func} hold_shift {FF shift} check {SS func}} $step] kit_corner mode
+lassign [dict get {slew {SS func} setup {SS func} hold_func {FF func} hold_shift {FF shift} check {SS func}} $step] \
+  kit_corner mode
 set back_corners [list [string tolower $kit_corner] $kit_corner]
 read_corner_views $back_corners
-read_db $build/[expr {$step eq "setup" ? "route" : "route_eco"}].odb
+read_db $build/[expr {$step eq "slew" ? "route" : "route_eco"}].odb
 read_spef $spef
 read_mode_sdc [dict get $flow_modes $mode]
 read_spef $spef
@@ -32,10 +36,16 @@ write_corner_report $build/reports/route_eco_${step}_before.txt \
   "Routed timing before ECO step $step, $mode mode, $kit_corner, extracted parasitics, 5% OCV"
 
 # The neighbouring flavour of a master (faster or slower), or nothing at the end of the range, for a cell of
-# one flavour only, or for a barred cell
-proc flavour_step {name direction} {
-  global dont_use
+# one flavour only, or for a barred cell. The kit's hold cells, which the platform bars by name, take every
+# flavour here: in the closing run the north inputs' hold buffers, placed for hold at FF with over 100 ps to
+# spare there, cost the setup of their paths at SS.
+proc flavour_step {name direction {free {}}} {
+  global dont_use hold_cells
   if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $name -> base flavour]} { return "" }
+  set barred [expr {"${base}_ASAP7_75t_R" ni $hold_cells}]
+  foreach pattern $free {
+    if {[string match $pattern $name]} { set barred 0 }
+  }
   if {$direction eq "faster"} {
     set next [dict get {R L L SL SL ""} $flavour]
   } else {
@@ -43,8 +53,10 @@ proc flavour_step {name direction} {
   }
   if {$next eq ""} { return "" }
   set other ${base}_ASAP7_75t_$next
-  foreach pattern $dont_use {
-    if {[string match $pattern $other]} { return "" }
+  if {$barred} {
+    foreach pattern $dont_use {
+      if {[string match $pattern $other]} { return "" }
+    }
   }
   if {[[ord::get_db] findMaster $other] eq "NULL"} { return "" }
   return $other
@@ -65,10 +77,52 @@ proc failing_path_cells {side} {
   return [list [llength $paths] $worst [dict keys $cells]]
 }
 
-set report [open $build/reports/route_eco.txt [expr {$step eq "setup" ? "w" : "a"}]]
+# Pins over their slew limit, and the cell that drives each
+proc slew_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  set pins 0
+  foreach line [split $text "\n"] {
+    if {![string match *VIOLATED* $line]} continue
+    incr pins
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} [lindex $line 0]]]
+    if {$pin eq ""} continue
+    if {[get_property $pin direction] ne "output"} {
+      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    }
+    if {$pin ne ""} { dict set drivers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1 }
+  }
+  return [list $pins [dict keys $drivers]]
+}
+
+set report [open $build/reports/route_eco.txt [expr {$step eq "slew" ? "w" : "a"}]]
 set block [ord::get_db_block]
 set swapped 0
-if {$step eq "check"} {
+if {$step eq "slew"} {
+  # The driver of each pin over its slew limit moves to a faster flavour, flops included: the merge unit's
+  # SDFHx1 scan flops (QN only) drive loads that grew in detailed routing
+  set listed [open $slew_list w]
+  for {set round 1} {$round <= $eco_swap_rounds} {incr round} {
+    lassign [slew_drivers] pins cells
+    if {!$pins} break
+    set count 0
+    foreach name $cells {
+      set other [flavour_step [[[$block findInst $name] getMaster] getName] faster {SDF* DFF*}]
+      if {$other eq ""} continue
+      replace_cell $name $other
+      puts $listed $name
+      incr count
+    }
+    puts $report [format "slew round %d: %d pins over the limit, %d drivers faster" $round $pins $count]
+    incr swapped $count
+    if {!$count} break
+  }
+  close $listed
+  lassign [slew_drivers] pins cells
+  puts $report [format "slew after: %d pins over the limit, %d drivers swapped in all" $pins $swapped]
+} elseif {$step eq "check"} {
   # Hold swaps on a failing setup path go back to the faster flavour
   set hold_cells_swapped [split [string trim [read [set file [open $hold_list]]]] "\n"]
   close $file
@@ -86,6 +140,8 @@ if {$step eq "check"} {
   set side [expr {$step eq "setup" ? "max" : "min"}]
   set direction [expr {$step eq "setup" ? "faster" : "slower"}]
   set listed [open $hold_list a]
+  set slew_cells [split [string trim [read [set file [open $slew_list]]]] "\n"]
+  close $file
   for {set round 1} {$round <= $eco_swap_rounds} {incr round} {
     lassign [failing_path_cells $side] failing worst cells
     if {!$failing} break
@@ -93,6 +149,8 @@ if {$step eq "check"} {
     foreach name $cells {
       set inst [$block findInst $name]
       if {$inst eq "NULL"} continue
+      # A slew repair stays as it is
+      if {$side eq "min" && $name in $slew_cells} continue
       set other [flavour_step [[$inst getMaster] getName] $direction]
       if {$other eq ""} continue
       replace_cell $name $other
