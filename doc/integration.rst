@@ -7,9 +7,12 @@ path and the exception path), its south neighbour is the MAC, and an AXI4-Lite m
 side configures it. The rules below are what these neighbours and the chip must keep. The block's
 own behaviour at its ports is given in the interface specification.
 
-The figures in these notes were measured on the final database of run ``signoff-5`` (commit
-a3b20cd). That run is not signed off (see the README), and the closing run's figures will replace
-them. Figures that rest on the SRAM macros' typical-only views are marked as estimates.
+The figures in these notes were measured on the final database of run ``closing-1``
+(``runs/closing-1.rst``), which ran commit eeda4a3 through detailed route and commits 18f505a and
+ec759e3 from the routed ECO on. The sign-off command passed on that run, but the project's
+clock-tree check fails, because the ``core_clk`` tree misses the specification's insertion limit at
+SS (see below), so the block is not signed off. Figures that rest on the SRAM macros' typical-only
+views are marked as estimates.
 
 Neighbours
 ----------
@@ -108,18 +111,21 @@ specification gives what it does. The egress FIFO pointers are cleared only when
 and ``tx_rst_n`` overlap for at least their minimum lengths. While ``test_mode`` is 1 the resets
 have no effect.
 
-The block's ``core_clk`` and ``cfg_clk`` trees are matched to each other from the pins. Any skew
-between the two at the block's pins adds directly to the 80 ps that the crossings allow, so the
-chip must deliver them aligned.
+The block's ``core_clk`` and ``cfg_clk`` trees are matched to each other from the pins. At the 604
+crossing registers the two clocks are 46.9, 49.9 and 53.5 ps apart at SS, TT and FF in
+``closing-1``. Any skew between the two at the block's pins adds directly to this, and the
+crossings allow 80 ps, so the chip must deliver them aligned within 26.5 ps.
 
 The chip's tree must know how late each clock reaches the block's registers. The table gives the
 earliest and latest register clock arrival after the edge at the block's clock pin, as the Liberty
 views carry them (their ``min_clock_tree_path`` and ``max_clock_tree_path``, without OCV), and the
-mean arrival with 5% OCV, from which the port budgets count. The specification's limit is 350 ps,
-and ``signoff-5`` misses it at SS for ``core_clk`` (420.5 ps with OCV) and ``cfg_clk`` (395.7 ps),
-both open items.
+mean arrival with 5% OCV, from which the port budgets count. The specification limits the
+insertion delay to 350 ps. Measured midway between early and late with 5% OCV at every sink,
+``closing-1`` misses it at SS for ``core_clk`` by 4.1 ps (354.1 ps at ``u_merge.pack_meta[9]``),
+an open item. ``cfg_clk`` reaches 341.2 ps and ``tx_clk`` 185.8 ps there. The skew inside each
+domain is at most 52.7 ps (``core_clk`` at SS).
 
-.. list-table:: Register clock arrival after the edge at the pin, ps (signoff-5)
+.. list-table:: Register clock arrival after the edge at the pin, ps (closing-1)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -128,21 +134,21 @@ both open items.
      - TT: earliest, latest, mean
      - FF: earliest, latest, mean
    * - ``core_clk``
-     - 316.0, 422.6, 368.1
-     - 247.9, 342.8, 288.2
-     - 211.8, 302.1, 246.9
+     - 290.1, 356.7, 337.0
+     - 231.2, 284.8, 268.6
+     - 200.7, 247.9, 233.1
    * - ``cfg_clk``
-     - 364.8, 395.4, 384.0
-     - 282.1, 309.0, 296.5
-     - 236.8, 263.1, 249.7
+     - 292.7, 341.2, 323.4
+     - 223.3, 265.2, 248.7
+     - 186.1, 224.9, 208.7
    * - ``tx_clk``
-     - 137.6, 179.7, 167.3
-     - 106.3, 138.7, 127.8
-     - 89.7, 117.0, 106.9
+     - 131.9, 184.7, 166.3
+     - 100.8, 143.8, 127.0
+     - 84.4, 122.1, 106.3
 
-The earliest ``core_clk`` arrivals are at the macros' clock pins, which the tree clocks ahead of
-their launch registers by design. ``cfg_clk`` has a delay chain at its root so that it meets
-``core_clk`` at the crossing registers, which is why its spread is small and its mean late.
+The tree clocks the macros' clock pins a little ahead of the registers that launch into them, by
+design, but the earliest ``core_clk`` arrivals are at registers of the inserter. ``cfg_clk`` has a
+chain of delay buffers at its root so that it meets ``core_clk`` at the crossing registers.
 
 Port budgets
 ------------
@@ -191,7 +197,7 @@ and must not change before "earliest" after the capturing edge. An output change
 minimum and maximum clock-to-output after the edge at the pin. The resets and scan ports, which
 ``set_max_delay`` bounds, and the unread inputs are left out.
 
-.. list-table:: Port windows at the pins, ps after the edge at the block's clock pin (signoff-5)
+.. list-table:: Port windows at the pins, ps after the edge at the block's clock pin (closing-1)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -200,29 +206,29 @@ minimum and maximum clock-to-output after the edge at the pin. The resets and sc
      - TT
      - FF
    * - north inputs (838), latest, earliest
-     - 817.5, 321.4
-     - 901.6, 246.0
-     - 931.0, 226.9
+     - 789.1, 257.0
+     - 850.3, 219.9
+     - 882.3, 206.0
    * - north outputs (4), clock-to-output max, min
-     - 846.3, 534.5
-     - 636.3, 408.9
-     - 523.5, 341.6
+     - 814.6, 458.0
+     - 597.5, 346.0
+     - 479.1, 285.0
    * - ``tx_axis_tready``, latest, earliest
-     - 936.2, 103.1
-     - 1,045.4, 90.1
-     - 1,108.1, 82.4
+     - 931.0, 97.7
+     - 1,042.4, 86.1
+     - 1,106.3, 79.3
    * - south outputs (291), clock-to-output max, min
-     - 452.0, 278.3
-     - 316.1, 202.8
-     - 242.0, 160.4
+     - 451.2, 277.5
+     - 315.7, 201.7
+     - 241.9, 159.4
    * - AXI4-Lite inputs (61), latest, earliest
-     - 1,784.5, 317.6
-     - 1,838.6, 254.1
-     - 1,864.6, 218.1
+     - 1,762.5, 277.3
+     - 1,815.4, 218.4
+     - 1,837.6, 184.7
    * - AXI4-Lite outputs (39), clock-to-output max, min
-     - 1,000.1, 486.3
-     - 723.4, 362.0
-     - 572.7, 293.6
+     - 926.1, 415.6
+     - 672.4, 306.0
+     - 531.9, 245.3
 
 Outline and pins
 ----------------
@@ -269,12 +275,13 @@ run north to south from y 4.3 to 95.1 um, 0.8 um wide, VDD and VSS alternating 2
 VDD and 69 VSS straps, each net at a 5.4 um pitch). The chip's grid lands on every strap. There
 are no M8 straps. The cell rails are on M1 and M2 and reach M9 through single-cut stacks.
 
-The block's static drop was 2.50% (17.5 mV) on the worse rail in ``signoff-5``, an estimate.
-The analysis fed each net along the full length of its M9 straps, so the chip's own drop to the
-straps adds to it, and the two must share the chip's budget. The power behind it was 82.0 mW at
-TT on the sustained workload, on the final netlist, also an estimate. The macros are counted in it
-at their stated figures (3.0 mW for each of the six ``fakeram_256x128`` and 1.5 mW for each of
-the four ``fakeregfile_64x64``, 24 mW in all), most of it in the template store at the west end.
+The block's static drop is 2.38% (16.6 mV) on the worse rail (VSS) in ``closing-1``, and 1.21% on
+VDD, an estimate. The analysis fed each net along the full length of its M9 straps, so the chip's
+own drop to the straps adds to it, and the two must share the chip's budget. The power behind it
+is 84.6 mW at TT on the sustained workload, on the final netlist, also an estimate. The macros are
+counted in it at their stated figures (3.0 mW for each of the six ``fakeram_256x128`` and 1.5 mW
+for each of the four ``fakeregfile_64x64``, 24 mW in all), most of it in the template store at the
+west end.
 
 Scan
 ----
@@ -317,7 +324,7 @@ before it and does not invert.
      - none
 
 The scan chain description lists every flop of every chain in order. The project's shift
-simulation passed through all 16 chains on the ``signoff-5`` netlist.
+simulation passed through all 16 chains on the ``closing-1`` final database.
 
 Hand-off views
 --------------
@@ -362,20 +369,21 @@ its bad case in ``tests/cases/views_bad`` (``make check-views-bad``).
      - the hold cells and their area by class against the plan, by mode, and by launch and
        capture clock in each mode
 
-The checks on the ``signoff-5`` views gave these results. The LEF and each Liberty view link in a
+The checks on the ``closing-1`` views gave these results. The LEF and each Liberty view link in a
 top that instantiates the block once, with the kit, and the session gives no warning. Every pin has
 a timing arc except eleven that have none in functional operation (``scan_clk``, ``test_mode``,
 ``scan_en``, both ``desc_tlast`` inputs, the two low address bits of each AXI4-Lite channel and
 bit 0 of both responses). The LEF, the three Liberty views and the RTL top have the same 1,283
 port bits with the same directions and widths. The GDS's top cell has a label on each of the 1,285
-pins, on the pin's layer and within its shape.
+pins, on the pin's layer and within its shape. The hold-repair report counts 3,735 hold buffers,
+3.41% of the standard-cell area, against the specification's limit of 8%.
 
 Port timing through each view was compared with the flat run at the same corner, on 1,234 ports
 (the resets and scan ports, which ``set_max_delay`` bounds, and the eleven pins without an arc are
 left out). Both sides count the
 budgets from the clock pin and use the SDC's drivers and loads.
 
-.. list-table:: Largest difference of port slack, view against flat, ps (signoff-5)
+.. list-table:: Largest difference of port slack, view against flat, ps (closing-1)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -384,33 +392,33 @@ budgets from the clock pin and use the SDC's drivers and loads.
      - TT
      - FF
    * - input setup, flat without OCV
-     - +2.6
-     - +1.6
-     - +1.1
+     - +2.1
+     - +1.3
+     - +1.0
    * - input hold, flat without OCV
-     - -2.7
-     - -1.5
+     - -2.5
+     - -1.4
      - -0.9
    * - output setup, flat without OCV
      - +4.2
      - +2.9
      - +2.0
    * - input setup, flat with 5% OCV
-     - +42.6
-     - +30.5
-     - +24.4
+     - +38.4
+     - +27.3
+     - +21.5
    * - input hold, flat with 5% OCV
-     - +30.9
-     - +22.8
-     - +19.2
+     - +30.8
+     - +22.9
+     - +18.7
    * - output setup, flat with 5% OCV
-     - +51.6
-     - +37.1
-     - +28.9
+     - +48.0
+     - +34.6
+     - +27.0
    * - output hold, flat with 5% OCV
-     - +374.3
-     - +283.6
-     - +228.5
+     - +389.1
+     - +295.9
+     - +238.2
 
 A positive figure means the view is optimistic. The views agree with the flat timing without OCV
 within 5 ps, but two things are not in them. OpenROAD's ``write_timing_model`` sets the SDC's
