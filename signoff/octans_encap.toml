@@ -84,3 +84,24 @@ reason = "every register is a 32-bit word, so the two byte-address bits are not 
 what = "unread_input"
 names = ["fp_desc_tlast", "xp_desc_tlast"]
 reason = "a descriptor is exactly two beats, which the engine counts, so desc_tlast is not checked"
+
+# Hand-off views of the closing run, compared with each rebuild
+[[rebuilt]]
+committed = "views/octans_encap.lef"
+built = "build/flow/views/octans_encap.lef"
+
+[[rebuilt]]
+committed = "views/octans_encap_*.lib"
+built = "build/flow/views/octans_encap_*.lib"
+
+[[rebuilt]]
+committed = "views/octans_encap.*.sdc"
+built = "build/flow/views/octans_encap.*.sdc"
+
+[[rebuilt]]
+committed = "views/octans_encap.scan_chains"
+built = "build/flow/views/octans_encap.scan_chains"
+
+[[rebuilt]]
+committed = "views/hold_repair.txt"
+built = "build/flow/views/hold_repair.txt"
