@@ -289,8 +289,10 @@ Faults found in the flow and the sign-off target while closing the design, each 
        46 um region, the builder's tree below each tap, and each clock gate split into copies of
        at most 20 registers that the builder clusters like registers (``flow/lib/clock_spine.tcl``,
        ``runs/tree-spine.rst``).
-     - The project's clock-tree check at SS, TT and FF on the routed database of the closing run
-       (``runs/closing-1.rst``)
+     - The project's clock-tree check at SS, TT and FF on the routed database of ``closing-1``
+       (``runs/closing-1.rst``): skew 52.7, 43.3 and 38.7 ps, core/cfg 46.9 to 53.5 ps, and
+       insertion 282.3 ps at TT and 245.2 ps at FF pass; insertion at SS, 354.1 ps, still fails
+       and stands in ``signoff/pending``
    * - C2
      - A sink far from its leaf driver: ``u_store.u_bank5.macro_we`` hung on a leaf buffer 77 um
        away, which gave the clock slew, the skew and the hold miss of ``signoff-5``.
@@ -300,7 +302,8 @@ Faults found in the flow and the sign-off target while closing the design, each 
        ``build/flow/reports/cts_sinks.txt``. The project's clock-tree check fails on any register
        clock pin farther than 30 um from the cell that drives its net.
      - ``make check-back-bad``: the bad tree's register 38.4 um from its delay cell fails with
-       ``FAIL reach``. The closing run's check on the routed database.
+       ``FAIL reach``. On the routed database of ``closing-1`` no register is over 30 um from its
+       driver (27.5 um at most), and the sign-off's clock slew is 30.8 ps at TT.
    * - C3
      - Slew and capacitance were repaired after global route without margins, so loads that grew
        in detailed routing (the merge unit's SDFHx1 scan flops, QN only) broke the slew limit at SS
@@ -308,8 +311,11 @@ Faults found in the flow and the sign-off target while closing the design, each 
      - major
      - Global route repairs slew and capacitance with 20% margins, as placement does. On the
        ``signoff-5`` placement that found 115 nets and added 253 buffers, against 30 nets and 64
-       buffers without margins.
-     - Sign-off ``electrical`` on the closing run, with no pending row (``runs/closing-1.rst``)
+       buffers without margins. What routing still adds goes to a slew step in the routed ECO,
+       which moves each driver over the limit to a faster flavour, flops included.
+     - Sign-off ``electrical`` on ``closing-1``: 77 pins over at SS after the margins alone (worst
+       0.371 ns), none after the ECO's slew step (9 drivers), with no pending row
+       (``runs/closing-1.rst``)
    * - C4
      - A sign-off run resumed with ``make -o build/flow/global_route.odb signoff`` began to rebuild
        the clock trees (``signoff-5``). The project checks run in makes of their own, which are

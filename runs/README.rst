@@ -7,7 +7,7 @@ fix and the figures before and after. WNS and TNS are at the SS corner with plac
 functional and shift modes in one scene each; before that, one flow SDC carried both. Timing
 through the SRAMs rests on their typical-only views with a 10% derate and is an estimate. Hold is
 with ideal clocks until the clock tree is built. ``signoff.csv`` holds the main figures of the
-latest whole run, written by ``signoff run --record`` (run ``signoff-5``), against which the
+latest whole run, written by ``signoff run --record`` (run ``closing-1``), against which the
 sign-off's record check compares a run.
 
 .. list-table::
@@ -184,3 +184,30 @@ sign-off's record check compares a run.
      - as ``signoff-4``
      - 0 router violations after pass 13; DRC and LVS clean
      - 11,421 cell area routed; hold buffers 5.46% of cell area
+   * - `tree-spine <tree-spine.rst>`_ (the placement of ``signoff-5`` through the tree stage, ten trees)
+     - eeda4a3 for the committed tree; RTL 18044df
+     - clock tree
+     - not timed; core tree 356.2 ps insertion and 44.6 ps skew at SS (441.6 and 95.0 before)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+   * - ``tree-2`` (the committed tree through global route, 8 threads; in `tree-spine <tree-spine.rst>`_)
+     - eeda4a3; RTL 18044df
+     - global route
+     - -0.4 with route parasitics (-44.8 before repair)
+     - -0.4
+     - +11.7 at FF in func, +15.0 in shift
+     - none
+     - not run
+     - 11,187 at global route; hold buffers 3.41%
+   * - `closing-1 <closing-1.rst>`_ (``make signoff`` on a clean clone at 12 threads, then the ECO and after again)
+     - eeda4a3 through detailed route, 18f505a and ec759e3 from the ECO on; RTL 18044df
+     - GDS, views and the whole verdict
+     - +0.9 routed, extracted, after the second ECO (-8.9 before it)
+     - 0
+     - +8.0 at FF in func, +7.3 in shift
+     - none
+     - 0 router violations after pass 16; DRC and LVS clean; SIGNOFF PASS, 27 checks; own clock-tree check: insertion 354.1 ps at SS
+     - 11,187 cell area routed; hold buffers 3.41% of cell area

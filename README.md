@@ -9,40 +9,40 @@ four 64x64 two-clock register files, a 1.0625 GHz core clock, and is signed off 
 
 ![Placed octans_encap: six SRAMs in three pairs at the west, the merge unit, ingress and inserter, and the four FIFO macros at the east](runs/octans_encap_placed.png)
 
-The placed design (run `place-lane-fix`, commit b96af3a): the template store's three SRAM pairs
-on the west, then the merge unit (red), ingress (green, under the north frame pins) and inserter
+The placed design of run `closing-1` (commit eeda4a3, RTL 18044df): the template store's three SRAM
+pairs on the west, then the merge unit (red), ingress (green, under the north frame pins) and inserter
 (purple), and the egress FIFO macros at the east with the tx output stage below them.
 
 ![Routed octans_encap: signal layers M2 to M7 of the GDS](runs/octans_encap_routed.png)
 
-The routed signal layers of run `signoff-5` (the back end of `signoff-4`, RTL 18044df, with the
-windowed packer): the merge unit lies between x 149 and 219 um, just west of the middle, where its
-M7 wire (olive) still marks the densest spot. The route there is clean.
+The routed signal layers of the same run's GDS (commit ec759e3 from the routed ECO on). The merge unit's
+M7 wire (olive) still marks the densest spot, just west of the middle; the route is clean.
 
-The design is **not signed off**. The table gives the specification's targets against what has
-been measured so far; the latest whole run is `signoff-4` (`runs/signoff-4.rst`), whose back end
-`signoff-5` (`runs/signoff-5.rst`) took on to a clean route. Every open item is listed in `signoff/pending` with its figure.
+The sign-off command gives **SIGNOFF PASS** on run `closing-1` (`runs/closing-1.rst`), but the design is
+**not signed off**: the project's own clock-tree check still finds core_clk's insertion delay 4.1 ps
+over its 350 ps limit at SS. That item stands in `signoff/pending`. The table gives the specification's
+targets against the figures of that run.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| about 50,000 cells, `OPT_WORDS` 16 to 24 nearest it | 71,689 cells at 16 words (76,479 at 20, 80,063 at 24): `OPT_WORDS` = 16. 67,813 cells on the current RTL, with the windowed packer (75,021 before it), 36% above the plan | `opt-words`, 5aac172; `signoff-4`, 18044df |
-| full-option packet, 64-byte inner frame under IPv6, at most 8 cycles | 7.00 cycles (16-word area, 198 bytes) | bench `full_option`, bbbc713 |
-| MAC line rate 100% under saturation | 100.00% | bench `workload`, bbbc713 |
+| about 50,000 cells, `OPT_WORDS` 16 to 24 nearest it | 71,689 cells at 16 words (76,479 at 20, 80,063 at 24): `OPT_WORDS` = 16. 67,813 cells on the current RTL, with the windowed packer (75,021 before it), 36% above the plan | `opt-words`, 5aac172; `closing-1`, eeda4a3 |
+| full-option packet, 64-byte inner frame under IPv6, at most 7 cycles at 16 option words | 7.00 cycles (16-word area, 198 bytes) | `closing-1` sign-off bench, eeda4a3 |
+| MAC line rate 100% under saturation | 100.00% | `closing-1` sign-off bench, eeda4a3 |
 | descriptor to option area ready, at most 10 core cycles | 9 cycles, asserted in every bench run | `scripts/bench_assertions.sh`, 80aec18 |
 | shift-state update in one cycle, no bubble between packets | no bubble: 7 cycles per 7-beat packet | bench `full_option`, bbbc713 |
-| setup at SS, 0.63 V, 100 C, 5% OCV | met: core_clk +2.1 ps at SS, routed and extracted, after nine flavour swaps in the routed ECO (-3.2 ps on 2 endpoints before them); cfg_clk +205.3 ps, tx_clk +174.8 ps | `signoff-5`, 9db2ecb (RTL 18044df) |
-| hold at SS, TT and FF | not met at FF on one endpoint: -7.0 ps in func and in shift, the scan path into the SI pin of `u_store.u_bank5.macro_we`, whose clock pin hangs on a leaf buffer 77 um away; met at SS and TT in both modes. The routed ECO's swaps took func from 8 failing endpoints to 1 | `signoff-5`, 9db2ecb |
-| insertion delay at most 350 ps, skew within 80 ps, core/cfg skew at crossings within 80 ps | not met. Routed, extracted: core_clk 420.5 ps and 92.7 ps at SS, 340.3 and 84.2 at TT, 299.1 and 81.2 at FF, the latest sink and the skew both at `u_store.u_bank5.macro_we`; cfg_clk 395.7 and 18.6 ps at SS (its root is delayed onto the core tree); tx_clk 181.0 and 34.2 ps; core/cfg at 604 crossing registers 38.7 ps at SS. Clock slew 80.8 ps at TT on 4 of 11,998 clock pins (at most 60) | `signoff-5`, 9db2ecb |
-| hold buffers under 8% of cell area | 5.46% on the final database (6,105 buffers; macro pins 0.25, shift 3.25, north inputs 1.18, rest 0.77) | `signoff-5`, 9db2ecb |
-| 16 scan chains within 10% | 16 chains of 749 to 750 flops, 2 lockup latches; the shift simulation passes on all 16 on the final netlist (1,006 shift cycles, 0 mismatches) | `signoff-5`, 9db2ecb |
-| SLVT at most 28% of cells | 10.9% of 81,055 cells on the final database (9.0% at synthesis) | `signoff-5`, 9db2ecb |
-| aspect ratio at least 3, long sides north and south | core 369.8 x 90.7 um, 4.08 | `signoff-4`, 18044df |
-| starting utilization 48% | 48.0% of the placeable area at the floorplan; outline on the current netlist: die 378.432 x 99.360 um, 37,601.0 um2 (398.736 x 99.360 um on the frozen netlist, `runs/outline.rst`) | `signoff-4`, 18044df |
-| signals on M1 to M7, supplies on M8 and M9 | met: no net above M7, supply straps on M9 only, and the routing check clean. Detailed route ended with no violation after pass 13 (30,650 after pass 0; 4,100 left in `signoff-3`). Global route: no overflow, usage 22.9% | `signoff-5`, 9db2ecb; `signoff-4`, 18044df |
-| static IR drop at most 3% per rail | 2.50% (17.5 mV) on the worse rail; an estimate, resting on the macros' stated power | `signoff-5`, 9db2ecb |
-| mutants: 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 (the two survivors argued in `tb/README.rst`) | `signoff-4`, 18044df |
-| coverage 90% of lines and branches | 99.79% of lines, 99.70% of branches; in CI (`make bench-signoff`) | `signoff-4`, 18044df |
-| DRC, LVS, antennas, power, sign-off in both modes at three corners | SIGNOFF OPEN, 24 checks passed, among them routing, drc (no judged marker on the 76 of 380 windows that the deck ran), lvs (no open, no short), power (82.0 mW at TT on the workload, an estimate), ir, sdc, constrained and exceptions. Open: slack (the hold endpoint above), clocks (the clock slew above), electrical (136 pins over slew at SS, worst 0.395 ns, in the merge unit; every port has a buffer). Antenna: not applicable. Figures recorded in `runs/signoff.csv` | `signoff-5`, 9db2ecb |
+| setup at SS, 0.63 V, 100 C, 5% OCV | met: +0.9 ps at SS in func, routed and extracted, after the routed ECO's swaps (-8.9 ps on 2 north-input endpoints before them); +1.95 ns in shift | `closing-1`, ec759e3 |
+| hold at SS, TT and FF | met: +8.0 ps at FF in func and +7.3 ps in shift, the worst corner; +14.5 and +25.2 ps in func at TT and SS | `closing-1`, ec759e3 |
+| insertion delay at most 350 ps, skew within 80 ps, core/cfg skew at crossings within 80 ps | not met at SS by 4.1 ps. Routed, extracted: core_clk 354.1 ps and 52.7 ps at SS, 282.3 and 43.3 at TT, 245.2 and 38.7 at FF; cfg_clk 341.2 and 38.0 ps at SS; tx_clk 185.8 and 44.9 ps; core/cfg at 604 crossing registers 46.9, 49.9 and 53.5 ps. No register over 30 um from its leaf driver (27.5 um at most). Clock slew 30.8 ps at TT (at most 60) | `closing-1`, ec759e3 |
+| hold buffers under 8% of cell area | 3.41% of standard-cell area (3,735 buffers; macro pins 0.35, shift 1.46, north inputs 1.35, rest 0.26, against plan shares of 2.5, 3, 1 and 1) | `closing-1`, ec759e3 |
+| 16 scan chains within 10% | 16 chains of 749 to 750 flops, 2 lockup latches; the shift simulation passes on all 16 on the final netlist (1,006 shift cycles, 0 mismatches) | `closing-1`, ec759e3 |
+| SLVT at most 28% of cells | 11.2% of 78,721 cells on the final database (9.0% at synthesis) | `closing-1`, ec759e3 |
+| aspect ratio at least 3, long sides north and south | core 369.8 x 90.7 um, 4.08 | `closing-1`, eeda4a3 |
+| starting utilization 48%, on an outline that does not grow | 47.7% of the placeable area at the floorplan, measured as the floorplan check measures it, on the fixed outline: die 378.432 x 99.360 um, 37,601.0 um2 (goal at most 37,601.1) | `closing-1`, eeda4a3 |
+| signals on M1 to M7, supplies on M8 and M9 | met: no net above M7, supply straps on M9 only, and the routing check clean. Detailed route ended with no violation after pass 16 (31,064 after pass 0). Global route: no overflow | `closing-1`, eeda4a3 |
+| static IR drop at most 3% per rail | 2.38% (16.6 mV) on VSS, 1.21% on VDD; an estimate, resting on the macros' stated power | `closing-1`, ec759e3 |
+| mutants: 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 (the two survivors argued in `tb/README.rst`) | `closing-1`, eeda4a3 |
+| coverage 90% of lines and branches | 99.79% of lines, 99.70% of branches; in CI (`make bench-signoff`) | `closing-1`, eeda4a3 |
+| DRC, LVS, antennas, power, sign-off in both modes at three corners | SIGNOFF PASS, 27 checks passed, among them slack, clocks, electrical, routing, drc (258 rules, no judged marker), lvs (no open, no short), power (84.6 mW at TT on the workload, an estimate), ir, sdc, constrained and exceptions. Not applicable: antenna (no rules in the kit), lock (the run's clone had no lock to compare), frozen, rebuilt, levels, faults; record written to `runs/signoff.csv` by this run | `closing-1`, ec759e3 |
 
 Timing through the SRAMs rests on their typical-only Liberty views with a 10% derate, so every
 setup figure above is an estimate.
@@ -76,7 +76,10 @@ Other targets: `make synth`, `make floorplan`, `make place` (through detailed pl
 `make model` (regenerates `tests/cases`), `make cts`, `make global_route`, `make detail_route`,
 `make route_eco`, `make gds` and `make views` (the stages after placement), `make check-views` and `make check-views-bad`
 (the hand-off views' own checks, `doc/integration.rst`), and `make signoff` (everything to GDS and the whole
-sign-off run, which takes hours).
+sign-off run, which takes about three hours at `FLOW_THREADS=12` and needs about 31 GB in detailed route).
+`make signoff SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`, the figures that the sign-off's record
+check compares a later run with. Every stage's stamp hashes its inputs' content, so a second `make signoff`
+in the same build reruns only the stages whose inputs changed.
 
 Tools needed on the machine: the `signoff` command (the project's sign-off), Yosys with
 `read_slang`, OpenROAD, Verilator 5, Icarus Verilog 12 or later, KLayout, GNU make, Python 3 with
@@ -94,5 +97,6 @@ check), and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 | `tests/cases/` | cases written by the generator, and bad inputs for the project's own checks |
 | `flow/` | constraints by mode and the Tcl flow library |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
-| `runs/` | the run table, run records and the layout picture |
+| `runs/` | the run table, run records and the layout pictures |
+| `views/` | the hand-off views of the closing run (LEF, Liberty, SDC, scan chains, hold repair) |
 | `scripts/` | the project's own checks |
