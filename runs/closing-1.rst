@@ -119,6 +119,9 @@ insertion alone::
 
 The routed tree read 2.1 ps under its estimate at the tree stage (356.2 ps with placement parasitics).
 
+The hand-off views of the second make are committed under ``views/``, and ``signoff run --only
+rebuilt`` on this build finds each equal to the committed copy (8 of 8).
+
 Left open
 ---------
 
