@@ -128,8 +128,8 @@ Left open
 Core_clk's insertion delay at SS, 354.1 ps against 350, is the one open item, in
 ``signoff/pending``. 277 registers are over 350 ps, behind 25 gate copies in the merge unit; the spine
 takes 173 ps from the multiplexer to the taps and the region trees four stages more. The attempts on
-it are the ten trees of ``runs/tree-spine.rst`` (spine depth and regions, gate copies of other sizes,
-gates moved up a level, cluster sizes, the root buffer and the port buffer); none read under 356 ps at
+it are the twelve trees of ``runs/tree-spine.rst`` (spine depth and regions, gate copies of other sizes,
+gates moved up a level, cluster sizes, the balance window, the root buffer and the port buffer); none read under 356 ps at
 the tree stage. A routed ECO cannot reach it, since every buffer and gate on the path is already SLVT
 and the largest of its kind. The next change is before the trees: fewer stages below the taps, for
 example gate copies driven straight from the region tree's second level, judged at the tree stage.

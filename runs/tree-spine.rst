@@ -122,6 +122,16 @@ Trials
      - 44.6
      - 345.8
      - 48.4
+   * - committed with leaves balanced within 10 ps of the median (after ``closing-1``)
+     - 366.1
+     - 54.4
+     - 364.0
+     - 44.8
+   * - committed with gate copies of 12 registers within 12 um (after ``closing-1``)
+     - 357.5
+     - 52.4
+     - 365.9
+     - 43.7
 
 The committed tree measures 284.8 ps and 37.0 ps at TT and 248.0 ps and 33.6 ps at FF, with the core/cfg
 crossing at 48.7 and 51.7 ps. No sink is over 30 um from its driver (27.5 um at most). In the third row the
@@ -129,7 +139,9 @@ merge unit's regions, almost all gated, had no tree net near the gates, which fe
 at 128 ps. Moving gates one level up loaded the nets before them with up to 40 pins each. Without the root
 buffer the multiplexer's AO21x2 drives 75 um itself, and 16 regions add a spine level that the smaller
 region trees do not repay. Larger gate copies leave fewer sinks to the builder but drive their registers
-more slowly, and a larger port buffer loads the port's own driver more.
+more slowly, and a larger port buffer loads the port's own driver more. A tighter balance window moves
+more leaves onto the same early buffers and slows them, and smaller gate copies add sinks, so the builder
+adds a level in places.
 
 The committed tree still reads 6.2 ps over the 350 ps target at SS here. The spine takes 173 ps from the
 multiplexer to the taps over 236 um of wire estimated on M5, which is near the shortest path from the
