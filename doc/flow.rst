@@ -93,9 +93,12 @@ Floorplan
 ---------
 
 The core height is set by the SRAM columns: 84 um of macro and a 6.5 um strip of rows above it,
-rounded up to whole rows. The width follows from the scan-inserted cell area at 48% of the
-placeable area, which is the core less the macros, their 2.16 um keep-outs and the channels between
-them. Regions are laid out west to east, and each region's width comes from its own cells:
+rounded up to whole rows. The width is fixed at 369.792 um (die 378.432 x 99.360 um), the outline
+that 48% of the placeable area gave on the netlist of 18044df (``runs/outline.rst``); the placeable
+area is the core less the macros, their 2.16 um keep-outs and the channels between them. The stage
+reports the utilization that the floorplan check measures (47.7% on that netlist) and warns when a
+netlist would need more than 48%, and the outline does not grow. Regions are laid out west to east,
+and each region's width comes from its own cells:
 
 .. list-table::
    :header-rows: 1
