@@ -106,10 +106,18 @@ proc build_spine {root_net count buffer_cell} {
   set loads [lmap iterm [$root_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
   foreach iterm $loads { $iterm disconnect }
 
+  # A driver at the centre of the line feeds it through one buffer beside it; a driver elsewhere through
+  # a root buffer beside it and a centre buffer
   lassign [[net_driver $root_net] getAvgXY] found driver_x driver_y
-  set root [add_buffer $root_net {} $buffer_cell [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}] \
-    ${name}_spine_root]
-  set level [list [spine_buffer $root $buffer_cell [expr {$x_min + $width / 2.0}] $y ${name}_spine_centre]]
+  set centre_x [expr {$x_min + $width / 2.0}]
+  if {abs($driver_x / double($dbu) - $centre_x) + abs($driver_y / double($dbu) - $y) <= 10.0} {
+    set level [list [add_buffer $root_net {} $buffer_cell [expr {$driver_x / double($dbu)}] \
+      [expr {$driver_y / double($dbu)}] ${name}_spine_centre]]
+  } else {
+    set root [add_buffer $root_net {} $buffer_cell [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}] \
+      ${name}_spine_root]
+    set level [list [spine_buffer $root $buffer_cell $centre_x $y ${name}_spine_centre]]
+  }
   set span [expr {$width / 2.0}]
   while {[llength $level] < $count} {
     set span [expr {$span / 2.0}]
@@ -131,6 +139,44 @@ proc build_spine {root_net count buffer_cell} {
     $iterm connect [lindex $taps [region_of $x $core $count]]
   }
   return $taps
+}
+
+# The tree builder starts each tap's tree with buffers beside the tap that only repeat it: a root buffer
+# (25 ps at SS), and where a region holds both registers and clock gates, a second root with a chain of its
+# own for the registers. A buffer on a tap net within reach_um of the tap moves its loads onto the tap net
+# and goes, as long as the tap then drives at most fanout pins. Returns the number of buffers removed.
+proc merge_tree_roots {tap_names reach_um fanout} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set merged 0
+  foreach name $tap_names {
+    set net [$block findNet $name]
+    lassign [[[net_driver $net] getInst] getLocation] tap_x tap_y
+    set again 1
+    while {$again} {
+      set again 0
+      set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+      foreach load $loads {
+        set inst [$load getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        if {(abs($x - $tap_x) + abs($y - $tap_y)) / double($dbu) > $reach_um} continue
+        set output [[$inst findITerm Y] getNet]
+        set moved [lmap iterm [$output getITerms] { expr {[$iterm getInst] ne $inst ? $iterm : [continue]} }]
+        if {[llength $loads] - 1 + [llength $moved] > $fanout} continue
+        foreach iterm $moved {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr merged
+        set again 1
+        break
+      }
+    }
+  }
+  return $merged
 }
 
 # A clock buffer at x y (um) driven by net; returns its output net

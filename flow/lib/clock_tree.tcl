@@ -367,16 +367,22 @@ proc clock_mux_nets {muxes} {
 }
 
 # Place the cells of a clock multiplexer in the row nearest its clock port, side by side from the core
-# edge, and fix them there, so that the port's wire is short and the tree starts where its clock enters.
+# edge, and fix them there, so that the port's wire is short and the tree starts where its clock enters;
+# or, given a point (um), in the row nearest that point, where its tree starts.
 # The cells take the given flavour, and the one that drives the tree twice the drive.
-proc place_beside_port {mux port_name flavour} {
+proc place_beside_port {mux port_name flavour {point {}}} {
   global site_width
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
-  set pin [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
-  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  if {[llength $point]} {
+    set pin_x [expr {round([lindex $point 0] * $dbu)}]
+    set pin_y [expr {round([lindex $point 1] * $dbu)}]
+  } else {
+    set pin [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  }
   set row ""
   foreach candidate [$block getRows] {
     set box [$candidate getBBox]

@@ -11,17 +11,26 @@ set_dont_use $dont_use
 
 # The trees start from bare nets below the multiplexers, and the macro clock pins are left out of the
 # tree builder's sinks: it would give them a tree of their own, clocked well before the registers
-dict for {mux port} $clock_ports {
-  place_beside_port $mux $port $clock_mux_flavour
-}
-
-# A buffer between each functional clock port and its multiplexer, beside the multiplexer
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_centre [list [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}] [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]]
 dict for {mux port} $clock_ports {
-  set net [[$block findBTerm $port] getNet]
-  lassign [[lindex [$net getITerms] 0] getAvgXY] found x y
-  add_buffer $net {} $clock_port_buffer [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] ${port}_port
+  place_beside_port $mux $port $clock_mux_flavour [expr {$mux in $clock_mux_centred ? $core_centre : {}}]
+}
+
+# A buffer beside each functional clock port, driving its multiplexer, in place of any that the port has:
+# the placement's port buffer (a BUFx2 in LVT) added 17 ps to core_clk at SS. A multiplexer at the centre
+# gets a larger one for the wire.
+dict for {mux port} $clock_ports {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  puts "$port: [unbuffer_clock_nets [list $net]] port buffers removed"
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $site_width * $dbu)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - $site_width * $dbu)}]
+  set cell [expr {$mux in $clock_mux_centred ? $clock_port_buffer_far : $clock_port_buffer}]
+  add_buffer $net {} $cell [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] ${port}_port
 }
 puts "clock gates to $clock_gate_cell: [size_clock_gates $clock_gate_cell]"
 set roots [clock_mux_nets $scan_domains]
@@ -30,11 +39,13 @@ set macro_clocks [detach_macro_clocks $roots]
 
 # Clock gates split into leaf drivers, a spine for the core tree, then the builder's trees below each tap
 set tree_nets {}
+set tap_nets {}
 foreach root $roots {
   lassign [clock_loads $root] registers gates
   set gates [split_clock_gates $gates $clock_gate_bin_um $clock_gate_sinks]
   if {[dict exists $clock_spine_regions [$root getName]]} {
     set taps [build_spine $root [dict get $clock_spine_regions [$root getName]] $clock_spine_buffer]
+    lappend tap_nets {*}[lmap net $taps { $net getName }]
   } else {
     set taps [list $root]
   }
@@ -42,6 +53,7 @@ foreach root $roots {
   lappend tree_nets {*}$taps
 }
 clock_tree_synthesis {*}$cts_args -clk_nets [join [lmap net $tree_nets { $net getName }] " "]
+puts "tap buffers that take the place of the builder's root: [merge_tree_roots $tap_nets $clock_tap_merge_um $clock_tap_fanout]"
 set_propagated_clock [all_clocks]
 
 # Sinks far from their leaf driver move to a nearer leaf of the same gate or root

@@ -9,6 +9,10 @@ set cts_args [list -root_buf BUFx24_ASAP7_75t_SL -tree_buf BUFx16f_ASAP7_75t_SL 
 set clock_ports {u_core_clock_mux core_clk u_cfg_clock_mux cfg_clk u_tx_clock_mux tx_clk}
 set clock_mux_flavour SL
 set clock_port_buffer BUFx4f_ASAP7_75t_SL
+# The core_clk multiplexer sits at the centre of the core, where the spine starts, so that the spine needs no
+# root buffer at the port; the port buffer drives the wire to it
+set clock_mux_centred {u_core_clock_mux}
+set clock_port_buffer_far BUFx12f_ASAP7_75t_SL
 # Clock gates serve as leaf drivers: each is split into copies of at most 20 registers within 15 um, which
 # the tree builder clusters with the registers of their region
 set clock_gate_cell ICGx5_ASAP7_75t_SL
@@ -18,6 +22,10 @@ set clock_gate_sinks 20
 # tree builder makes each tap's tree over its own region
 set clock_spine_regions {core_clock 8}
 set clock_spine_buffer BUFx24_ASAP7_75t_SL
+# Buffers that the tree builder puts within 12 um of a tap repeat it: their loads move onto the tap, which
+# then drives up to 8 pins
+set clock_tap_merge_um 12
+set clock_tap_fanout 8
 # Leaves and gates whose registers are clocked more than 20 ps after the median move onto an earlier buffer
 # of their branch within 120 um, and leaves clocked more than 20 ps before it get a delay cell, in up to
 # four passes (root, window, radius, delay cell, passes)
