@@ -200,15 +200,17 @@ The stages after placement start from ``build/flow/place.odb`` and are driven by
 ``flow/back.mk``. Each time one mode in a session of its own, at SS, TT and FF together, from
 ``flow/lib/corners.tcl``.
 
-Clock trees (``make cts``). The clock multiplexers are placed beside their clock ports and fixed,
-with a buffer between each port and its multiplexer, and the macros' clock pins are taken off the
-roots. Every clock gate is split into copies of an ICGx5 in SLVT, each clocking at most 20 registers
+Clock trees (``make cts``). The cfg and tx clock multiplexers are placed beside their clock ports
+and fixed, and the core_clk multiplexer at the centre of the core, where its spine starts. Any buffer
+that placement put on a clock port goes, and each port gets one buffer beside it (a BUFx12f for the
+78 um wire to the core_clk multiplexer), and the macros' clock pins are taken off the roots. Every clock gate is split into copies of an ICGx5 in SLVT, each clocking at most 20 registers
 within a 15 um square and placed among them, with the gate's own enable and test-enable nets. The core
 tree then starts from a spine that we build ourselves (``flow/lib/clock_spine.tcl``): a BUFx24 beside
-the multiplexer feeds the centre of a line through the middle of the core, and each level below halves
+the multiplexer is the centre of a line through the middle of the core, and each level below halves
 its span, down to a tap in the middle of each of eight 46 um regions. The tree builder makes the tree
 below each tap from the region's registers and gate copies together, and the cfg and tx trees from
-their roots. On the 4:1 strip the builder alone ran its H-tree across the core and back, and it
+their roots. The builder's buffers within 12 um of a tap only repeat it, so their loads move onto the
+tap while it drives at most 8 pins (``merge_tree_roots``). On the 4:1 strip the builder alone ran its H-tree across the core and back, and it
 treated the gates as macro sinks with subtrees of their own, which it matched with 130 ps of delay
 buffers on the register tree (``runs/tree-spine.rst``). Any register left more than 30 um from its
 leaf driver moves to a leaf in reach, or gets a sibling buffer beside it; the clock-tree check lists

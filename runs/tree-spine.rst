@@ -191,3 +191,110 @@ routed tree read 21 ps under the placement estimate.
 
 Global route left no overflow. The setup margin of 20 ps that global route's repair aims at was not
 reached, so the routed ECO's flavour swaps remain the last step for setup.
+
+Second round, after ``closing-1``
+---------------------------------
+
+``closing-1`` routed the committed tree at 354.1 ps at SS, 2.1 ps under its tree-stage estimate. These
+trials took that run's placed database (the netlist and placement of eeda4a3, which later commits do not
+change) through ``flow/lib/cts.tcl`` in scratch builds at 4 or 8 threads, measured as above.
+
+Cause: the latest path of ``closing-1``'s tree held three stages that only repeat the one before them.
+
+- The core_clk port had two buffers in series ahead of the multiplexer: the clock tree stage's BUFx4f
+  and, behind it, the placement's ``buffer_ports`` buffer, a BUFx2 in LVT (``input64``), 17 ps at SS.
+  cfg_clk and tx_clk had one as well.
+- The multiplexer sat at the port on the north edge, 75 um from the centre of the spine, so the spine
+  needed a root buffer beside it to drive that wire and a centre buffer at its end: 25 ps for a stage
+  that only carries the clock from the edge to the centre.
+- Below each tap the tree builder starts with a root buffer beside the tap (2 to 10 um away), and where
+  a region holds both registers and clock-gate copies, a second root and a buffer after it for the
+  registers: 25 to 30 ps a stage, each driving the same loads as the tap could.
+
+Fix (committed in cd487a0):
+
+- ``flow/lib/cts.tcl`` takes any buffer off the clock ports' nets (``unbuffer_clock_nets``) before it
+  adds its own port buffer, which now sits beside the port.
+- The core_clk multiplexer is placed in the row nearest the centre of the core (``clock_mux_centred``),
+  and the port buffer, a BUFx12f there, drives the 78 um wire to it. The spine starts with one buffer
+  beside the multiplexer, which is its centre (``build_spine``).
+- After the tree builder, ``merge_tree_roots`` moves the loads of each buffer within 12 um of a tap onto
+  the tap and removes it, as long as the tap then drives at most 8 pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - core insertion SS (ps)
+     - core skew SS (ps)
+     - cfg insertion SS (ps)
+     - core/cfg SS (ps)
+   * - ``closing-1``'s tree (eeda4a3), routed and extracted
+     - 354.1
+     - 52.7
+     - 341.2
+     - 53.5
+   * - port buffers taken off; the builder's root merged where it is the tap's only load (1 of 8 taps)
+     - 339.0
+     - 51.2
+     - 326.0
+     - 42.3
+   * - and every buffer within 12 um of a tap merged while the tap drives at most 12 pins
+     - 346.7
+     - 78.6
+     - 326.0
+     - 45.7
+   * - the same, at most 4 pins
+     - 339.0
+     - 58.7
+     - 326.0
+     - 52.2
+   * - the same, at most 6 pins
+     - 339.3
+     - 60.2
+     - 326.0
+     - 57.5
+   * - the same, at most 8 pins
+     - 334.7
+     - 58.4
+     - 326.0
+     - 45.7
+   * - and the multiplexer at the centre, port buffer BUFx4f
+     - 325.7
+     - 58.5
+     - 303.7
+     - 50.8
+   * - the same, port buffer BUFx24
+     - 324.7
+     - 58.5
+     - 303.7
+     - 49.8
+   * - the same, port buffer BUFx12f (committed, cd487a0)
+     - 319.3
+     - 58.5
+     - 303.7
+     - 44.3
+
+At TT the committed tree measures 256.4 ps (skew 46.6 ps, cfg 237.5 ps, core/cfg 44.9 ps) and at FF
+224.4 ps (41.5, 202.5, 46.3). No sink is over 30 um from its driver (27.5 um at most). With 12 pins a tap
+drove the tree's first branches and its register buffers together, and the leaf balancing that follows
+moved late leaves onto buffers up to 77 um away (a clock gate copy of ``u_inserter.u_shifter``); 8 pins
+left the register chains of the mixed regions merged and their gate subtrees' roots in place. The
+smaller port buffer is slow into the 78 um wire; the BUFx24 loads the port's own driver (the SDC's
+BUFx4 in RVT) more than it gains.
+
+The committed tree's latest path at SS::
+
+    core_clk_port                        BUFx12f_ASAP7_75t_SL  (218.2, 94.8)   24.8
+    u_core_clock_mux.c2_                 AO21x2_ASAP7_75t_SL   (189.8, 49.4)   61.3
+    core_clock_spine_centre              BUFx24_ASAP7_75t_SL   (190.1, 49.7)   88.1
+    core_clock_spine_1_1                 BUFx24_ASAP7_75t_SL   (282.5, 49.7)  136.5
+    core_clock_spine_2_3                 BUFx24_ASAP7_75t_SL   (326.3, 49.7)  168.6
+    core_clock_tap_6                     BUFx24_ASAP7_75t_SL   (304.8, 49.4)  196.8
+    clkbuf_0_core_clock_tap_6_net        BUFx24_ASAP7_75t_SL   (304.0, 65.3)  228.8
+    clkbuf_1_1__f_core_clock_tap_6_net   BUFx24_ASAP7_75t_SL   (305.3, 77.5)  263.4
+    clkbuf_leaf_12_core_clock_tap_6_net  BUFx16f_ASAP7_75t_SL  (317.7, 88.6)  300.1
+    u_ingress...u_entry1_gate.u_cell_18  ICGx5_ASAP7_75t_SL    (316.0, 93.7)  319.2
+
+The gate subtree of tap 6 keeps its root (the tap already drives 6 pins), and its second level drives
+21 pins; that is where the next stage could go.
