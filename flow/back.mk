@@ -8,12 +8,13 @@ BACK_SESSION := $(SESSION) flow/lib/corners.tcl flow/lib/corner_report.tcl $(BLO
 VIEWS := $(FLOW_BUILD)/views
 CORNERS := SS TT FF
 
-.PHONY: cts global_route detail_route route_eco final gds routed-picture views check-clock-tree check-hold-buffers check-slvt \
+.PHONY: cts global_route detail_route route_fix route_eco final gds routed-picture views check-clock-tree check-hold-buffers check-slvt \
   check-back check-back-bad signoff
 
 cts: $(FLOW_BUILD)/cts.odb
 global_route: $(FLOW_BUILD)/global_route.odb
 detail_route: $(FLOW_BUILD)/route.odb
+route_fix: $(FLOW_BUILD)/route_fix.odb
 route_eco: $(FLOW_BUILD)/route_eco.odb
 final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
@@ -54,8 +55,20 @@ $(FLOW_BUILD)/route.odb: $(STAMPS)/route.hash
 	$(RUN_OPENROAD) flow/lib/detail_route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/detail_route.log > /dev/null
 	@tail -3 $(FLOW_BUILD)/reports/route_drc.txt
 
+# Routed repair by new cells: slew, and hold at FF in func, with hold cells and buffers that are legalized
+# alone and routed on their own nets, every other wire kept
+$(STAMPS)/route_fix.hash: $(FLOW_BUILD)/route.odb FORCE
+	@$(STAMP) $@ $< flow/lib/route_fix.tcl $(BLOCK_DIR)/fix.tcl $(BACK_SESSION)
+
+$(FLOW_BUILD)/route_fix.odb: $(STAMPS)/route_fix.hash
+	@for step in extract repair; do \
+	  FIX_STEP=$$step $(RUN_OPENROAD) flow/lib/route_fix.tcl 2>&1 | tee $(FLOW_BUILD)/logs/route_fix_$$step.log > /dev/null \
+	    || exit 1; \
+	done
+	@cat $(FLOW_BUILD)/reports/route_fix.txt
+
 # Routed ECO: setup at SS and hold at FF in both modes by flavour swaps, with the routed wires extracted
-$(STAMPS)/route_eco.hash: $(FLOW_BUILD)/route.odb FORCE
+$(STAMPS)/route_eco.hash: $(FLOW_BUILD)/route_fix.odb FORCE
 	@$(STAMP) $@ $< flow/lib/route_eco.tcl $(BLOCK_DIR)/eco.tcl $(BACK_SESSION)
 
 $(FLOW_BUILD)/route_eco.odb: $(STAMPS)/route_eco.hash

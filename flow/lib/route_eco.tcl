@@ -16,7 +16,7 @@ set hold_list $build/reports/route_eco_hold_cells.txt
 set slew_list $build/reports/route_eco_slew_cells.txt
 if {$step eq "extract"} {
   read_corner_views {ss SS}
-  read_db $build/route.odb
+  read_db $build/route_fix.odb
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
   close [open $hold_list w]
@@ -28,7 +28,7 @@ lassign [dict get {slew {SS func} setup {SS func} hold_func {FF func} hold_shift
   kit_corner mode
 set back_corners [list [string tolower $kit_corner] $kit_corner]
 read_corner_views $back_corners
-read_db $build/[expr {$step eq "slew" ? "route" : "route_eco"}].odb
+read_db $build/[expr {$step eq "slew" ? "route_fix" : "route_eco"}].odb
 read_spef $spef
 read_mode_sdc [dict get $flow_modes $mode]
 read_spef $spef

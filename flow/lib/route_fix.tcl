@@ -1,0 +1,93 @@
+# Routed repair by new cells, before the routed ECO's flavour swaps. One step (FIX_STEP) a session:
+# 'extract' writes the routed wires' parasitics; 'repair' reads them at SS and FF in func mode, repairs the
+# slew and hold misses that a flavour swap cannot reach with new buffers and hold cells, legalizes only the
+# new and resized cells, and routes the nets they touch again, leaving every other wire as it is.
+# In closing-2 a routed tree that came out later in the west than estimated left 160 north-input hold
+# endpoints at FF at up to -13.6 ps behind input buffers and hold cells that were already the slowest
+# flavour, and three clock-gate test-enable pins 3 ps over the slew limit at SS.
+source flow/lib/common.tcl
+source flow/lib/corners.tcl
+source flow/lib/corner_report.tcl
+source flow/$::env(FLOW_BLOCK)/back.tcl
+source flow/$::env(FLOW_BLOCK)/fix.tcl
+set step $::env(FIX_STEP)
+set spef $build/route_fix.spef
+if {$step eq "extract"} {
+  read_corner_views {ss SS}
+  read_db $build/route.odb
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  exit
+}
+
+set back_corners {ss SS ff FF}
+read_corner_views $back_corners
+read_db $build/route.odb
+foreach corner [dict keys $back_corners] { read_spef -corner $corner $spef }
+read_mode_sdc [dict get $flow_modes func]
+foreach corner [dict keys $back_corners] { read_spef -corner $corner $spef }
+set_dont_use $dont_use
+unset_dont_use $hold_cells
+set_routing_layers -signal [join $route_signal_layers -] -clock [join $clock_layers -]
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+write_corner_report $build/reports/route_fix_before.txt \
+  "Routed timing before the repair by new cells, func mode, extracted parasitics, 5% OCV"
+
+# Every cell as it is, so that only new and resized cells move and only their nets are routed again
+set block [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Guides for the whole design, then the repairs, then legalizing and the nets that changed
+global_route -congestion_iterations $route_congestion_iterations
+global_route -start_incremental
+repair_design {*}$route_fix_design_args
+repair_timing -hold {*}$hold_repair_args -hold_margin $route_fix_hold_margin_ps
+
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+global_connect
+
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set nets [$net getName] $net
+  }
+}
+set destroyed 0
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+global_route -end_incremental -congestion_report_file $build/reports/congestion_fix.rpt
+detailed_route -output_drc $build/reports/route_fix_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+check_antennas -report_file $build/reports/route_fix_antennas.txt
+
+set violations [drt::detailed_route_num_drvs]
+set report [open $build/reports/route_fix.txt w]
+puts $report "repair by new cells: [llength $changed] cells new or resized, $destroyed nets routed again"
+puts $report "detailed route: $violations violations after the last iteration"
+close $report
+puts "repair by new cells: [llength $changed] cells new or resized, $destroyed nets routed again, $violations violations"
+save_stage route_fix
