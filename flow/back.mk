@@ -58,7 +58,7 @@ $(FLOW_BUILD)/route.odb: $(STAMPS)/route.hash
 # Routed repair by new cells: slew, and hold at FF in func, with hold cells and buffers that are legalized
 # alone and routed on their own nets, every other wire kept
 $(STAMPS)/route_fix.hash: $(FLOW_BUILD)/route.odb FORCE
-	@$(STAMP) $@ $< flow/lib/route_fix.tcl $(BLOCK_DIR)/fix.tcl $(BACK_SESSION)
+	@$(STAMP) $@ $< flow/lib/route_fix.tcl flow/lib/routed_slew.tcl $(BLOCK_DIR)/fix.tcl $(BACK_SESSION)
 
 $(FLOW_BUILD)/route_fix.odb: $(STAMPS)/route_fix.hash
 	@for step in extract repair; do \
@@ -69,7 +69,7 @@ $(FLOW_BUILD)/route_fix.odb: $(STAMPS)/route_fix.hash
 
 # Routed ECO: setup at SS and hold at FF in both modes by flavour swaps, with the routed wires extracted
 $(STAMPS)/route_eco.hash: $(FLOW_BUILD)/route_fix.odb FORCE
-	@$(STAMP) $@ $< flow/lib/route_eco.tcl $(BLOCK_DIR)/eco.tcl $(BACK_SESSION)
+	@$(STAMP) $@ $< flow/lib/route_eco.tcl flow/lib/routed_slew.tcl $(BLOCK_DIR)/eco.tcl $(BACK_SESSION)
 
 $(FLOW_BUILD)/route_eco.odb: $(STAMPS)/route_eco.hash
 	@for step in extract slew setup hold_func hold_shift check; do \

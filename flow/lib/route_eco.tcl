@@ -8,6 +8,7 @@
 source flow/lib/common.tcl
 source flow/lib/corners.tcl
 source flow/lib/corner_report.tcl
+source flow/lib/routed_slew.tcl
 source flow/$::env(FLOW_BLOCK)/back.tcl
 source flow/$::env(FLOW_BLOCK)/eco.tcl
 set step $::env(ECO_STEP)
@@ -75,26 +76,6 @@ proc failing_path_cells {side} {
   }
   set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 0.0}]
   return [list [llength $paths] $worst [dict keys $cells]]
-}
-
-# Pins over their slew limit, and the cell that drives each
-proc slew_drivers {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
-  set drivers {}
-  set pins 0
-  foreach line [split $text "\n"] {
-    if {![string match *VIOLATED* $line]} continue
-    incr pins
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} [lindex $line 0]]]
-    if {$pin eq ""} continue
-    if {[get_property $pin direction] ne "output"} {
-      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-    }
-    if {$pin ne ""} { dict set drivers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1 }
-  }
-  return [list $pins [dict keys $drivers]]
 }
 
 set report [open $build/reports/route_eco.txt [expr {$step eq "slew" ? "w" : "a"}]]

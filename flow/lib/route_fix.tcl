@@ -8,6 +8,7 @@
 source flow/lib/common.tcl
 source flow/lib/corners.tcl
 source flow/lib/corner_report.tcl
+source flow/lib/routed_slew.tcl
 source flow/$::env(FLOW_BLOCK)/back.tcl
 source flow/$::env(FLOW_BLOCK)/fix.tcl
 set step $::env(FIX_STEP)
@@ -46,6 +47,23 @@ foreach inst [$block getInsts] {
 global_route -congestion_iterations $route_congestion_iterations
 global_route -start_incremental
 repair_design {*}$route_fix_design_args
+# repair_design estimates each net it reads again without its routed wires (EST-0027), and in closing-2
+# left the routed misses as they were, so the driver of each pin still over its limit takes the next
+# larger buffer
+set upsized 0
+for {set round 1} {$round <= 3} {incr round} {
+  lassign [slew_drivers] pins drivers
+  set count 0
+  foreach name $drivers {
+    set larger [larger_buffer [[[$block findInst $name] getMaster] getName]]
+    if {$larger eq ""} continue
+    replace_cell $name $larger
+    incr count
+  }
+  puts "slew round $round: $pins pins over the limit, $count drivers larger"
+  incr upsized $count
+  if {!$count} break
+}
 repair_timing -hold {*}$hold_repair_args -hold_margin $route_fix_hold_margin_ps
 
 set changed {}
@@ -86,7 +104,7 @@ check_antennas -report_file $build/reports/route_fix_antennas.txt
 
 set violations [drt::detailed_route_num_drvs]
 set report [open $build/reports/route_fix.txt w]
-puts $report "repair by new cells: [llength $changed] cells new or resized, $destroyed nets routed again"
+puts $report "repair by new cells: [llength $changed] cells new or resized ($upsized slew drivers larger), $destroyed nets routed again"
 puts $report "detailed route: $violations violations after the last iteration"
 close $report
 puts "repair by new cells: [llength $changed] cells new or resized, $destroyed nets routed again, $violations violations"
