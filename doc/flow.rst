@@ -240,7 +240,20 @@ be read while it runs; what is left after the last pass stays in the routed data
 A second global-route session (``flow/lib/route_repair.tcl``) rebuilds the routes in shift mode and
 repairs shift hold with route parasitics, at a margin of 15 ps.
 
-Routed ECO (``make route_eco``, ``flow/lib/route_eco.tcl``), six sessions. The first extracts the
+Routed repair by new cells (``make route_fix``, ``flow/lib/route_fix.tcl``), two sessions. The first
+extracts the routed database. The second reads the parasitics at SS and FF in func mode, builds the
+global routes again, and then gives the driver of each pin over its slew limit the next larger buffer
+(up to three rounds; ``repair_design`` estimates each net it reads again without its routed wires and
+changed nothing here), and repairs hold at FF to a margin of 5 ps with the HB delay cells and buffers
+(``flow/octans_encap/fix.tcl``). Every other cell is locked while the new and resized ones are
+legalized, the wires of the nets that they touch are removed, and global and detailed route run
+incrementally, so that every other wire stays as it was. In ``closing-2`` the routed spine came out later
+in the west than its estimate (taps 2 and 3 up to 34 ps after the others at FF), which left 160 hold
+endpoints at FF at up to -13.6 ps on the north descriptor inputs into ``u_ingress``'s head buffers, behind
+input buffers and hold cells already at the slowest flavour, and three test-enable pins 1% over the slew
+limit that the swaps below could not reach (``runs/closing-2.rst``).
+
+Routed ECO (``make route_eco``, ``flow/lib/route_eco.tcl``), six sessions, on the repaired database. The first extracts the
 routed database and writes the parasitics, and saves nothing, because extraction rewrites the routed
 wires in memory and a database saved after it has lost the router's patches. At SS, the driver of
 every pin over its slew limit then moves one threshold flavour faster (RVT to LVT to SLVT), flops
@@ -252,8 +265,8 @@ moves back any such cell that lies on a failing setup path. Every flavour of a c
 and pin shapes in the kit's LEF, so no wire moves. The HB delay cells take every flavour here: in the
 closing run the north inputs' paths into the ingress frame buffers carried three HB4xp67 each, with
 over 100 ps of hold to spare at FF, and missed setup at SS by 8.9 ps until they moved to LVT.
-``build/flow/reports/route_eco.txt`` lists each round. A miss that needs a new cell is left for a
-change before routing.
+``build/flow/reports/route_eco.txt`` lists each round. A miss that needs a new cell is the routed
+repair's, before the swaps.
 
 Final database and views (``make final``, ``make gds``, ``make views``). Fillers of every
 threshold flavour in use fill the rows, and the database and DEF are written before extraction.
