@@ -291,8 +291,10 @@ Faults found in the flow and the sign-off target while closing the design, each 
        ``runs/tree-spine.rst``).
      - The project's clock-tree check at SS, TT and FF on the routed database of ``closing-1``
        (``runs/closing-1.rst``): skew 52.7, 43.3 and 38.7 ps, core/cfg 46.9 to 53.5 ps, and
-       insertion 282.3 ps at TT and 245.2 ps at FF pass; insertion at SS, 354.1 ps, still fails
-       and stands in ``signoff/pending``
+       insertion 282.3 ps at TT and 245.2 ps at FF passed; insertion at SS, 354.1 ps, failed. The
+       multiplexer at the centre, no placement buffer on the clock ports and the builder's buffers
+       merged into the taps (cd487a0, ``runs/tree-spine.rst``) brought it to 323.4, 264.2 and 234.1 ps at SS, TT and FF (skew 75.4, 65.2 and 60.5 ps) in
+       ``closing-2`` (``runs/closing-2.rst``), where the check passes at every corner
    * - C2
      - A sink far from its leaf driver: ``u_store.u_bank5.macro_we`` hung on a leaf buffer 77 um
        away, which gave the clock slew, the skew and the hold miss of ``signoff-5``.
@@ -344,3 +346,18 @@ Faults found in the flow and the sign-off target while closing the design, each 
        picture``, the routed one from its GDS by ``make routed-picture``.
      - ``runs/octans_encap_placed.png`` and ``runs/octans_encap_routed.png``, named in the README
        with the run and commit
+   * - C6
+     - The tree was balanced on estimated wires, and the routed spine came out later in its western
+       half, over the merge unit: two spine nets carried about 40 um of wire more than their eastern
+       twins, and at FF the registers under taps 2 and 3 were clocked up to 64 ps after the mean
+       arrival that the input budgets count from. 160 north descriptor inputs then missed hold at FF
+       (up to -13.6 ps) behind input buffers and hold cells that were already the slowest flavour,
+       so the routed ECO's swaps left 115 of them (``closing-2``, first make).
+     - major
+     - A routed repair by new cells before the swaps (``flow/lib/route_fix.tcl``): hold at FF to
+       5 ps with hold cells and buffers, and the next larger buffer for a slew driver, legalized
+       with every other cell locked and routed incrementally. The spine's routing itself is not
+       yet constrained (no layer or rule of its own), which is the cause to remove next.
+     - ``closing-2``'s second make: 145 hold cells and three larger buffers, routed again with no
+       violation after four passes; sign-off ``slack`` and ``electrical`` pass (hold +5.2 ps at FF in
+       func, no slew pin over), and ``routing`` and ``lvs`` find no open or short (``runs/closing-2.rst``)

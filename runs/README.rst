@@ -7,7 +7,7 @@ fix and the figures before and after. WNS and TNS are at the SS corner with plac
 functional and shift modes in one scene each; before that, one flow SDC carried both. Timing
 through the SRAMs rests on their typical-only views with a 10% derate and is an estimate. Hold is
 with ideal clocks until the clock tree is built. ``signoff.csv`` holds the main figures of the
-latest whole run, written by ``signoff run --record`` (run ``closing-1``), against which the
+latest whole run, written by ``signoff run --record`` (run ``closing-2``), against which the
 sign-off's record check compares a run.
 
 .. list-table::
@@ -211,3 +211,12 @@ sign-off's record check compares a run.
      - none
      - 0 router violations after pass 16; DRC and LVS clean; SIGNOFF PASS, 27 checks; own clock-tree check: insertion 354.1 ps at SS
      - 11,187 cell area routed; hold buffers 3.41% of cell area
+   * - `closing-2 <closing-2.rst>`_ (``make signoff`` on a clean clone at 12 threads, then the routed repair and after again, then the release verdict)
+     - cd487a0 through detailed route, 5341961 from the routed repair on, ae3f4be for the release verdict; RTL 18044df
+     - GDS, views and the release verdict
+     - +0.9 routed, extracted, after the ECO's swaps (+16.1 at global route)
+     - 0
+     - +5.2 at FF in func, +0.4 in shift
+     - none
+     - 0 router violations after pass 12, and after pass 3 of the repair's incremental route; DRC and LVS clean; SIGNOFF PASS with --release, 30 checks; own clock-tree check passes: insertion 323.4 ps at SS
+     - 11,180 cell area routed; hold buffers 3.37% of cell area

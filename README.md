@@ -9,43 +9,84 @@ four 64x64 two-clock register files, a 1.0625 GHz core clock, and is signed off 
 
 ![Placed octans_encap: six SRAMs in three pairs at the west, the merge unit, ingress and inserter, and the four FIFO macros at the east](runs/octans_encap_placed.png)
 
-The placed design of run `closing-1` (commit eeda4a3, RTL 18044df): the template store's three SRAM
-pairs on the west, then the merge unit (red), ingress (green, under the north frame pins) and inserter
-(purple), and the egress FIFO macros at the east with the tx output stage below them.
+The placed design of run `closing-2` (commit cd487a0, RTL 18044df; the same placement as `closing-1`):
+the template store's three SRAM pairs on the west, then the merge unit (red), ingress (green, under the
+north frame pins) and inserter (purple), and the egress FIFO macros at the east with the tx output stage
+below them.
 
 ![Routed octans_encap: signal layers M2 to M7 of the GDS](runs/octans_encap_routed.png)
 
-The routed signal layers of the same run's GDS (commit ec759e3 from the routed ECO on). The merge unit's
-M7 wire (olive) still marks the densest spot, just west of the middle; the route is clean.
+The routed signal layers of the same run's GDS (commit 5341961 from the routed repair on). The merge
+unit's M7 wire (olive) still marks the densest spot, just west of the middle; the route is clean.
 
-The sign-off command gives **SIGNOFF PASS** on run `closing-1` (`runs/closing-1.rst`), but the design is
-**not signed off**: the project's own clock-tree check still finds core_clk's insertion delay 4.1 ps
-over its 350 ps limit at SS. That item stands in `signoff/pending`. The table gives the specification's
-targets against the figures of that run.
+**Signed off.** `signoff run signoff/octans_encap.toml --release` gives **SIGNOFF PASS** (30 checks
+passed) on the build of run `closing-2` at commit ae3f4be, with `signoff/pending` empty, and every
+project check passes in the same make (`runs/closing-2.rst`). This is release 1.0 (below). The table
+gives the specification's targets against the figures of that run; the sign-off's own figures are in
+`runs/signoff.csv`.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| about 50,000 cells, `OPT_WORDS` 16 to 24 nearest it | 71,689 cells at 16 words (76,479 at 20, 80,063 at 24): `OPT_WORDS` = 16. 67,813 cells on the current RTL, with the windowed packer (75,021 before it), 36% above the plan | `opt-words`, 5aac172; `closing-1`, eeda4a3 |
-| full-option packet, 64-byte inner frame under IPv6, at most 7 cycles at 16 option words | 7.00 cycles (16-word area, 198 bytes) | `closing-1` sign-off bench, eeda4a3 |
-| MAC line rate 100% under saturation | 100.00% | `closing-1` sign-off bench, eeda4a3 |
+| about 50,000 cells, `OPT_WORDS` 16 to 24 nearest it | 71,689 cells at 16 words (76,479 at 20, 80,063 at 24): `OPT_WORDS` = 16. 67,813 cells on the current RTL, with the windowed packer (75,021 before it), 36% above the plan; 78,691 placed cells in the final database | `opt-words`, 5aac172; `closing-2`, cd487a0 |
+| full-option packet, 64-byte inner frame under IPv6, at most 7 cycles at 16 option words | 7.00 cycles (16-word area, 198 bytes) | `closing-2` sign-off bench, ae3f4be |
+| MAC line rate 100% under saturation | 100.00% | `closing-2` sign-off bench, ae3f4be |
 | descriptor to option area ready, at most 10 core cycles | 9 cycles, asserted in every bench run | `scripts/bench_assertions.sh`, 80aec18 |
 | shift-state update in one cycle, no bubble between packets | no bubble: 7 cycles per 7-beat packet | bench `full_option`, bbbc713 |
-| setup at SS, 0.63 V, 100 C, 5% OCV | met: +0.9 ps at SS in func, routed and extracted, after the routed ECO's swaps (-8.9 ps on 2 north-input endpoints before them); +1.95 ns in shift | `closing-1`, ec759e3 |
-| hold at SS, TT and FF | met: +8.0 ps at FF in func and +7.3 ps in shift, the worst corner; +14.5 and +25.2 ps in func at TT and SS | `closing-1`, ec759e3 |
-| insertion delay at most 350 ps, skew within 80 ps, core/cfg skew at crossings within 80 ps | not met at SS by 4.1 ps. Routed, extracted: core_clk 354.1 ps and 52.7 ps at SS, 282.3 and 43.3 at TT, 245.2 and 38.7 at FF; cfg_clk 341.2 and 38.0 ps at SS; tx_clk 185.8 and 44.9 ps; core/cfg at 604 crossing registers 46.9, 49.9 and 53.5 ps. No register over 30 um from its leaf driver (27.5 um at most). Clock slew 30.8 ps at TT (at most 60) | `closing-1`, ec759e3 |
-| hold buffers under 8% of cell area | 3.41% of standard-cell area (3,735 buffers; macro pins 0.35, shift 1.46, north inputs 1.35, rest 0.26, against plan shares of 2.5, 3, 1 and 1) | `closing-1`, ec759e3 |
-| 16 scan chains within 10% | 16 chains of 749 to 750 flops, 2 lockup latches; the shift simulation passes on all 16 on the final netlist (1,006 shift cycles, 0 mismatches) | `closing-1`, ec759e3 |
-| SLVT at most 28% of cells | 11.2% of 78,721 cells on the final database (9.0% at synthesis) | `closing-1`, ec759e3 |
-| aspect ratio at least 3, long sides north and south | core 369.8 x 90.7 um, 4.08 | `closing-1`, eeda4a3 |
-| starting utilization 48%, on an outline that does not grow | 47.7% of the placeable area at the floorplan, measured as the floorplan check measures it, on the fixed outline: die 378.432 x 99.360 um, 37,601.0 um2 (goal at most 37,601.1) | `closing-1`, eeda4a3 |
-| signals on M1 to M7, supplies on M8 and M9 | met: no net above M7, supply straps on M9 only, and the routing check clean. Detailed route ended with no violation after pass 16 (31,064 after pass 0). Global route: no overflow | `closing-1`, eeda4a3 |
-| static IR drop at most 3% per rail | 2.38% (16.6 mV) on VSS, 1.21% on VDD; an estimate, resting on the macros' stated power | `closing-1`, ec759e3 |
-| mutants: 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 (the two survivors argued in `tb/README.rst`) | `closing-1`, eeda4a3 |
-| coverage 90% of lines and branches | 99.79% of lines, 99.70% of branches; in CI (`make bench-signoff`) | `closing-1`, eeda4a3 |
-| DRC, LVS, antennas, power, sign-off in both modes at three corners | SIGNOFF PASS, 27 checks passed, among them slack, clocks, electrical, routing, drc (258 rules, no judged marker), lvs (no open, no short), power (84.6 mW at TT on the workload, an estimate), ir, sdc, constrained and exceptions. Not applicable: antenna (no rules in the kit), lock (the run's clone had no lock to compare), frozen, rebuilt, levels, faults; record written to `runs/signoff.csv` by this run | `closing-1`, ec759e3 |
+| setup at SS, 0.63 V, 100 C, 5% OCV | met: +0.9 ps at SS in func, routed and extracted, after the routed ECO's swaps (-13.0 ps on 6 endpoints before them; global route left +16.1 ps); +2.01 ns in shift | `closing-2`, ae3f4be |
+| hold at SS, TT and FF | met: +0.4 ps at FF in shift and +5.2 ps at FF in func, the worst corner; +12.7 and +24.0 ps in func at TT and SS | `closing-2`, ae3f4be |
+| insertion delay at most 350 ps, skew within 80 ps, core/cfg skew at crossings within 80 ps | met. Routed, extracted, every sink: core_clk 323.4 ps and 75.4 ps at SS, 264.2 and 65.2 at TT, 234.1 and 60.5 at FF; cfg_clk 298.8, 233.2 and 198.5 ps (skew at most 38.7); tx_clk 167.8, 131.4 and 112.5 ps (skew at most 43.6); core/cfg at 604 crossing registers 51.5, 54.9 and 58.6 ps. No register over 30 um from its leaf driver (27.5 um at most). Clock slew 45.7 ps (sign-off, at most 60) | `closing-2`, ae3f4be |
+| hold buffers under 8% of cell area | 3.37% of standard-cell area (3,697 buffers; macro pins 0.24, shift 1.87, north inputs 0.91, rest 0.36, against plan shares of 2.5, 3, 1 and 1) | `closing-2`, ae3f4be |
+| 16 scan chains within 10% | 16 chains of 749 to 750 flops, 2 lockup latches; the shift simulation passes on all 16 on the final netlist (1,006 shift cycles, 0 mismatches) | `closing-2`, ae3f4be |
+| SLVT at most 28% of cells | 11.1% of 78,686 cells on the final database (9.0% at synthesis) | `closing-2`, ae3f4be |
+| aspect ratio at least 3, long sides north and south | core 369.8 x 90.7 um, 4.08 | `closing-2`, cd487a0 |
+| starting utilization 48%, on an outline that does not grow | 47.7% of the placeable area at the floorplan, measured as the floorplan check measures it, on the fixed outline: die 378.432 x 99.360 um, 37,601.0 um2 (goal at most 37,601.1) | `closing-2`, cd487a0 |
+| signals on M1 to M7, supplies on M8 and M9 | met: no net above M7, supply straps on M9 only, and the routing check clean. Detailed route ended with no violation after pass 12 (30,579 after pass 0), and the routed repair's incremental route after its pass 3. Global route: no overflow | `closing-2`, cd487a0 and 5341961 |
+| static IR drop at most 3% per rail | 2.39% (16.7 mV) on the worse rail; an estimate, resting on the macros' stated power | `closing-2`, ae3f4be |
+| mutants: 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 (the two survivors argued in `tb/README.rst`) | `closing-2`, ae3f4be |
+| coverage 90% of lines and branches | 99.79% of lines, 99.70% of branches; in CI (`make bench-signoff`) | `closing-2`, ae3f4be |
+| DRC, LVS, antennas, power, sign-off in both modes at three corners | SIGNOFF PASS with `--release`, 30 checks passed, among them lock, rebuilt (8 views equal), slack, clocks, electrical, routing, drc (no judged marker), lvs (no open, no short), power (84.8 mW at TT on the workload, an estimate), ir, sdc, constrained, exceptions, goals and record. Not applicable: antenna (no rules in the kit), frozen, levels, faults | `closing-2`, ae3f4be |
 
 Timing through the SRAMs rests on their typical-only Liberty views with a 10% derate, so every
 setup figure above is an estimate.
+
+## Release 1.0
+
+Release 1.0 of `octans_encap` is commit ae3f4be (tag `v1.0`), RTL 18044df, signed off by run `closing-2`
+(`runs/closing-2.rst`). The run was made at `FLOW_THREADS=12` with `build/` linked to an empty folder:
+
+1. `make signoff FLOW_THREADS=12 SIGNOFF_ARGS=--record` on a clean clone of cd487a0, from synthesis to
+   the views and the verdict (SIGNOFF FAIL on routed hold at FF, three slew pins and the old views);
+2. the routed repair by new cells (5341961) pulled into that clone and the same make again in the same
+   build, which reran the routed repair and every stage after it and no stage before it (SIGNOFF FAIL on
+   `rebuilt` alone, since the committed views were the previous run's);
+3. the views and `runs/signoff.csv` of that build committed as ae3f4be, with `signoff/pending` empty, and
+   `make signoff FLOW_THREADS=12 SIGNOFF_ARGS=--release` in the same build, which rebuilt nothing:
+   **SIGNOFF PASS** (30 checks passed; not applicable: antenna, frozen, levels, faults), and every project
+   check passed.
+
+No single `make signoff` from a clean checkout of ae3f4be has been run; every stage of this build was
+made by the flow of that commit, synthesis to detailed route at cd487a0, whose flow files ae3f4be keeps
+unchanged up to detailed route.
+
+Every target's figure from that run is in the table above. The hand-off views, from the same build:
+
+| view | where | from the release run |
+|---|---|---|
+| abstract LEF | `views/octans_encap.lef` | committed, equal to the rebuilt one |
+| Liberty at SS, TT, FF | `views/octans_encap_SS.lib`, `_TT.lib`, `_FF.lib` | committed, equal to the rebuilt ones |
+| SDC, func and shift | `views/octans_encap.func.sdc`, `views/octans_encap.shift.sdc` | committed |
+| scan chains | `views/octans_encap.scan_chains` | committed |
+| hold-repair report | `views/hold_repair.txt` | committed |
+| GDS | `build/flow/views/octans_encap.gds` | 150,085,306 bytes, SHA-256 7e355cf6005c4be5faccdb243b928437f4e112f71954223abe98b77cf0e708c7 |
+| netlist | `build/flow/views/octans_encap.v` | 12,315,361 bytes, SHA-256 c13f3ce9e3af1c6c15264f903c000a985c658dd8a959a3d812906185113f2310 |
+| parasitics | `build/flow/views/octans_encap.spef` | rebuilt by `make signoff` |
+
+`views/README.rst` says how each is written, and `doc/integration.rst` how to use them.
+
+Open: nothing is in `signoff/pending`. The weak points, all within their limits: setup at SS has 0.9 ps
+and shift hold at FF 0.4 ps left; core_clk skew at SS is 75.4 ps against 80, because the routed spine came
+out later in its western half than estimated (review row C6 in `doc/design_review.rst`), which is also why
+the routed repair by new cells was needed; the Liberty views carry no OCV (`doc/integration.rst`).
 
 ## RTL freeze
 
@@ -63,6 +104,13 @@ and die 398.736 x 99.360 um on the frozen netlist, and core 369.792 x 90.720 um 
 
 ## Using the repository
 
+Before the first make: the tools listed at the end of this section must be on `PATH`, `FLOW_HOME`
+must name the `flow` folder of OpenROAD-flow-scripts (the ASAP7 platform is read from
+`$FLOW_HOME/platforms/asap7`), and `PYTHON_EXE` a Python that imports `klayout` (only the GDS label
+check needs it). Everything is built under `build/` in the checkout; a whole `make signoff` leaves about
+5 GB there, so `build` may be a link to a larger disk. Besides `build/`, only the temporary folder is
+written, and `HOME` may be empty. Keep `TMPDIR` short (`/tmp`): Yosys's ABC step hangs with a long one.
+
 The test command, which CI runs on every landing:
 
     make test
@@ -74,9 +122,11 @@ the placed database.
 
 Other targets: `make synth`, `make floorplan`, `make place` (through detailed placement),
 `make model` (regenerates `tests/cases`), `make cts`, `make global_route`, `make detail_route`,
-`make route_eco`, `make gds` and `make views` (the stages after placement), `make check-views` and `make check-views-bad`
+`make route_fix`, `make route_eco`, `make gds` and `make views` (the stages after placement), `make check-views` and `make check-views-bad`
 (the hand-off views' own checks, `doc/integration.rst`), and `make signoff` (everything to GDS and the whole
-sign-off run, which takes about three hours at `FLOW_THREADS=12` and needs about 31 GB in detailed route).
+sign-off run, which takes about three hours at `FLOW_THREADS=12` and needs about 32 GB in detailed route).
+`FLOW_THREADS` (8 by default) sets the threads of every OpenROAD session; a run repeats exactly only at the
+same thread count, so the release run states it.
 `make signoff SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`, the figures that the sign-off's record
 check compares a later run with. Every stage's stamp hashes its inputs' content, so a second `make signoff`
 in the same build reruns only the stages whose inputs changed.
