@@ -7,12 +7,16 @@ path and the exception path), its south neighbour is the MAC, and an AXI4-Lite m
 side configures it. The rules below are what these neighbours and the chip must keep. The block's
 own behaviour at its ports is given in the interface specification.
 
-The figures in these notes were measured on the final database of run ``closing-1``
-(``runs/closing-1.rst``), which ran commit eeda4a3 through detailed route and commits 18f505a and
-ec759e3 from the routed ECO on. The sign-off command passed on that run, but the project's
-clock-tree check fails, because the ``core_clk`` tree misses the specification's insertion limit at
-SS (see below), so the block is not signed off. Figures that rest on the SRAM macros' typical-only
-views are marked as estimates.
+The figures in these notes were measured on the final database of run ``closing-2``
+(``runs/closing-2.rst``), which ran commit cd487a0 through detailed route and commits bdeb93e and
+5341961 from the routed repair on. On that run the project's clock-tree check passes at every
+corner, and the ``core_clk`` tree meets the specification's insertion limit (see below). In the
+run's second make the sign-off command failed on one check alone, ``rebuilt``, because the hand-off
+views committed under ``views/`` were still those of ``closing-1``. With the run's own views
+committed (commit ae3f4be), ``make signoff SIGNOFF_ARGS=--release`` in the same build, on the same
+final database, gave SIGNOFF PASS (30 checks passed; frozen, antenna, levels and faults not
+applicable), and every project check in that make passed. The block is signed off on
+``closing-2``. Figures that rest on the SRAM macros' typical-only views are marked as estimates.
 
 Neighbours
 ----------
@@ -112,20 +116,20 @@ and ``tx_rst_n`` overlap for at least their minimum lengths. While ``test_mode``
 have no effect.
 
 The block's ``core_clk`` and ``cfg_clk`` trees are matched to each other from the pins. At the 604
-crossing registers the two clocks are 46.9, 49.9 and 53.5 ps apart at SS, TT and FF in
-``closing-1``. Any skew between the two at the block's pins adds directly to this, and the
-crossings allow 80 ps, so the chip must deliver them aligned within 26.5 ps.
+crossing registers the two clocks are 51.5, 54.9 and 58.6 ps apart at SS, TT and FF in
+``closing-2``. Any skew between the two at the block's pins adds directly to this, and the
+crossings allow 80 ps, so the chip must deliver them aligned within 21.4 ps.
 
 The chip's tree must know how late each clock reaches the block's registers. The table gives the
 earliest and latest register clock arrival after the edge at the block's clock pin, as the Liberty
 views carry them (their ``min_clock_tree_path`` and ``max_clock_tree_path``, without OCV), and the
 mean arrival with 5% OCV, from which the port budgets count. The specification limits the
 insertion delay to 350 ps. Measured midway between early and late with 5% OCV at every sink,
-``closing-1`` misses it at SS for ``core_clk`` by 4.1 ps (354.1 ps at ``u_merge.pack_meta[9]``),
-an open item. ``cfg_clk`` reaches 341.2 ps and ``tx_clk`` 185.8 ps there. The skew inside each
-domain is at most 52.7 ps (``core_clk`` at SS).
+``closing-2`` meets it at every corner: ``core_clk`` reaches 323.4 ps at SS, 264.2 ps at TT and
+234.1 ps at FF. ``cfg_clk`` reaches 298.8 ps and ``tx_clk`` 167.8 ps at SS. The skew inside each
+domain is at most 75.4 ps (``core_clk`` at SS), within the specification's 80 ps.
 
-.. list-table:: Register clock arrival after the edge at the pin, ps (closing-1)
+.. list-table:: Register clock arrival after the edge at the pin, ps (closing-2)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -134,21 +138,23 @@ domain is at most 52.7 ps (``core_clk`` at SS).
      - TT: earliest, latest, mean
      - FF: earliest, latest, mean
    * - ``core_clk``
-     - 290.1, 356.7, 337.0
-     - 231.2, 284.8, 268.6
-     - 200.7, 247.9, 233.1
+     - 233.6, 322.2, 288.6
+     - 189.3, 264.7, 231.6
+     - 166.2, 235.5, 202.1
    * - ``cfg_clk``
-     - 292.7, 341.2, 323.4
-     - 223.3, 265.2, 248.7
-     - 186.1, 224.9, 208.7
+     - 250.1, 298.4, 279.8
+     - 192.0, 233.6, 216.5
+     - 160.9, 199.6, 182.8
    * - ``tx_clk``
-     - 131.9, 184.7, 166.3
-     - 100.8, 143.8, 127.0
-     - 84.4, 122.1, 106.3
+     - 115.5, 166.8, 149.3
+     - 89.2, 131.4, 114.9
+     - 75.7, 113.1, 97.1
 
-The tree clocks the macros' clock pins a little ahead of the registers that launch into them, by
-design, but the earliest ``core_clk`` arrivals are at registers of the inserter. ``cfg_clk`` has a
-chain of delay buffers at its root so that it meets ``core_clk`` at the crossing registers.
+The tree is built to clock the macros' clock pins a little ahead of the registers that launch into
+them, but the earliest ``core_clk`` arrivals are at registers: at SS, control registers of the
+ingress and the core reset synchronizer come first (233.6 ps), and most of the 544 registers within
+10 ps of them are in the inserter. ``cfg_clk`` has a chain of delay buffers at its root so that it
+meets ``core_clk`` at the crossing registers.
 
 Port budgets
 ------------
@@ -197,7 +203,7 @@ and must not change before "earliest" after the capturing edge. An output change
 minimum and maximum clock-to-output after the edge at the pin. The resets and scan ports, which
 ``set_max_delay`` bounds, and the unread inputs are left out.
 
-.. list-table:: Port windows at the pins, ps after the edge at the block's clock pin (closing-1)
+.. list-table:: Port windows at the pins, ps after the edge at the block's clock pin (closing-2)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -206,29 +212,29 @@ minimum and maximum clock-to-output after the edge at the pin. The resets and sc
      - TT
      - FF
    * - north inputs (838), latest, earliest
-     - 789.1, 257.0
-     - 850.3, 219.9
-     - 882.3, 206.0
+     - 787.5, 234.7
+     - 849.2, 192.8
+     - 869.2, 182.6
    * - north outputs (4), clock-to-output max, min
-     - 814.6, 458.0
-     - 597.5, 346.0
-     - 479.1, 285.0
+     - 735.8, 395.4
+     - 537.2, 298.0
+     - 429.4, 244.9
    * - ``tx_axis_tready``, latest, earliest
-     - 931.0, 97.7
-     - 1,042.4, 86.1
-     - 1,106.3, 79.3
+     - 914.4, 79.4
+     - 1,030.7, 73.3
+     - 1,097.8, 69.8
    * - south outputs (291), clock-to-output max, min
-     - 451.2, 277.5
-     - 315.7, 201.7
-     - 241.9, 159.4
+     - 436.4, 261.6
+     - 304.5, 191.2
+     - 233.0, 151.4
    * - AXI4-Lite inputs (61), latest, earliest
-     - 1,762.5, 277.3
-     - 1,815.4, 218.4
-     - 1,837.6, 184.7
+     - 1,737.2, 236.9
+     - 1,784.7, 189.2
+     - 1,812.6, 161.6
    * - AXI4-Lite outputs (39), clock-to-output max, min
-     - 926.1, 415.6
-     - 672.4, 306.0
-     - 531.9, 245.3
+     - 885.1, 374.7
+     - 636.6, 276.0
+     - 497.8, 221.0
 
 Outline and pins
 ----------------
@@ -275,13 +281,14 @@ run north to south from y 4.3 to 95.1 um, 0.8 um wide, VDD and VSS alternating 2
 VDD and 69 VSS straps, each net at a 5.4 um pitch). The chip's grid lands on every strap. There
 are no M8 straps. The cell rails are on M1 and M2 and reach M9 through single-cut stacks.
 
-The block's static drop is 2.38% (16.6 mV) on the worse rail (VSS) in ``closing-1``, and 1.21% on
+The block's static drop is 2.39% (16.7 mV) on the worse rail (VSS) in ``closing-2``, and 1.21% on
 VDD, an estimate. The analysis fed each net along the full length of its M9 straps, so the chip's
 own drop to the straps adds to it, and the two must share the chip's budget. The power behind it
-is 84.6 mW at TT on the sustained workload, on the final netlist, also an estimate. The macros are
-counted in it at their stated figures (3.0 mW for each of the six ``fakeram_256x128`` and 1.5 mW
-for each of the four ``fakeregfile_64x64``, 24 mW in all), most of it in the template store at the
-west end.
+is 84.8 mW at TT on the sustained workload, on the final netlist, also an estimate. The sign-off's
+report counts 62.4 mW of it in the ten macros, from their Liberty power on the workload and the
+figures that the sign-off configuration states for them (``power.macro_mw``: 3.0 mW for each of the
+six ``fakeram_256x128`` and 1.5 mW for each of the four ``fakeregfile_64x64``), most of it in the
+template store at the west end. Earlier versions of these notes gave 24 mW, the stated figures alone.
 
 Scan
 ----
@@ -324,7 +331,7 @@ before it and does not invert.
      - none
 
 The scan chain description lists every flop of every chain in order. The project's shift
-simulation passed through all 16 chains on the ``closing-1`` final database.
+simulation passed through all 16 chains on the ``closing-2`` final database.
 
 Hand-off views
 --------------
@@ -369,21 +376,21 @@ its bad case in ``tests/cases/views_bad`` (``make check-views-bad``).
      - the hold cells and their area by class against the plan, by mode, and by launch and
        capture clock in each mode
 
-The checks on the ``closing-1`` views gave these results. The LEF and each Liberty view link in a
+The checks on the ``closing-2`` views gave these results. The LEF and each Liberty view link in a
 top that instantiates the block once, with the kit, and the session gives no warning. Every pin has
 a timing arc except eleven that have none in functional operation (``scan_clk``, ``test_mode``,
 ``scan_en``, both ``desc_tlast`` inputs, the two low address bits of each AXI4-Lite channel and
 bit 0 of both responses). The LEF, the three Liberty views and the RTL top have the same 1,283
 port bits with the same directions and widths. The GDS's top cell has a label on each of the 1,285
-pins, on the pin's layer and within its shape. The hold-repair report counts 3,735 hold buffers,
-3.41% of the standard-cell area, against the specification's limit of 8%.
+pins, on the pin's layer and within its shape. The hold-repair report counts 3,697 hold buffers,
+3.37% of the standard-cell area, against the specification's limit of 8%.
 
 Port timing through each view was compared with the flat run at the same corner, on 1,234 ports
 (the resets and scan ports, which ``set_max_delay`` bounds, and the eleven pins without an arc are
 left out). Both sides count the
 budgets from the clock pin and use the SDC's drivers and loads.
 
-.. list-table:: Largest difference of port slack, view against flat, ps (closing-1)
+.. list-table:: Largest difference of port slack, view against flat, ps (closing-2)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -392,37 +399,37 @@ budgets from the clock pin and use the SDC's drivers and loads.
      - TT
      - FF
    * - input setup, flat without OCV
-     - +2.1
-     - +1.3
-     - +1.0
+     - +1.7
+     - +1.2
+     - +0.9
    * - input hold, flat without OCV
-     - -2.5
-     - -1.4
-     - -0.9
+     - +1.5
+     - +0.9
+     - +0.5
    * - output setup, flat without OCV
-     - +4.2
-     - +2.9
-     - +2.0
+     - +4.9
+     - +3.1
+     - +2.1
    * - input setup, flat with 5% OCV
-     - +38.4
-     - +27.3
-     - +21.5
+     - +30.7
+     - +22.5
+     - +18.2
    * - input hold, flat with 5% OCV
-     - +30.8
-     - +22.9
-     - +18.7
+     - +27.5
+     - +20.6
+     - +17.0
    * - output setup, flat with 5% OCV
-     - +48.0
-     - +34.6
-     - +27.0
+     - +46.0
+     - +32.9
+     - +25.3
    * - output hold, flat with 5% OCV
-     - +389.1
-     - +295.9
-     - +238.2
+     - +387.0
+     - +287.8
+     - +227.0
 
 A positive figure means the view is optimistic. The views agree with the flat timing without OCV
 within 5 ps, but two things are not in them. OpenROAD's ``write_timing_model`` sets the SDC's
-derates aside, so the views carry no OCV and are about 20 to 50 ps optimistic against the
+derates aside, so the views carry no OCV and are 17 to 46 ps optimistic against the
 signed-off timing. It also writes one clock-to-output table for each output, from the longest
 path, so hold at a neighbour of an output cannot be timed through the views. Until the views carry
 both, the chip should time the block's ports with the windows above, or flat with the netlist, the

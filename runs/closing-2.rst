@@ -147,7 +147,10 @@ stage's inputs had changed, and ran the sign-off command and the project checks:
     SIGNOFF PASS octans_encap: 30 passed; not applicable: frozen, antenna, levels, faults
 
 ``rebuilt`` found the 8 committed views equal to the build's, ``record`` the figures within 2% of
-``runs/signoff.csv``, and ``lock`` the locked limits equal.
+``runs/signoff.csv``, and ``lock`` the locked limits equal. Just before it, a ``make -n signoff`` in the
+same clone ran the sign-off command once more (make runs a recipe line that calls make even under
+``-n``) and removed the scan checks' copy of the final database; its output was not kept, the release
+make copied the database again, and no stage database changed.
 
 .. list-table::
    :header-rows: 1

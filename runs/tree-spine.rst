@@ -233,7 +233,7 @@ Fix (committed in cd487a0):
      - 354.1
      - 52.7
      - 341.2
-     - 53.5
+     - 46.9
    * - port buffers taken off; the builder's root merged where it is the tap's only load (1 of 8 taps)
      - 339.0
      - 51.2
