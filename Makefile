@@ -23,11 +23,12 @@ export FLOW_BLOCK FLOW_BUILD FLOW_THREADS FLOW_RTL OPT_WORDS
 BLOCK_DIR := flow/$(FLOW_BLOCK)
 STAMPS := $(FLOW_BUILD)/stamps
 STAMP := flow/lib/stamp.sh
-RUN_OPENROAD = $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS)
+# Every OpenROAD session runs in the same environment on any machine (flow/lib/openroad.sh)
+RUN_OPENROAD = OPENROAD=$(OPENROAD) flow/lib/openroad.sh -exit -no_init -threads $(FLOW_THREADS)
 
 SETTINGS := flow/lib/platform.tcl $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/clock.tcl
 SDC_FILES := $(wildcard flow/$(FLOW_BLOCK).*.sdc)
-SESSION := flow/lib/common.tcl $(SETTINGS) $(BLOCK_DIR)/repair.sdc $(SDC_FILES) $(FLOW_THREADS)
+SESSION := flow/lib/common.tcl flow/lib/openroad.sh $(SETTINGS) $(BLOCK_DIR)/repair.sdc $(SDC_FILES) $(FLOW_THREADS)
 
 .PHONY: all synth floorplan global_place place ci-flow check-floorplan check-floorplan-bad early picture clean-flow FORCE
 
