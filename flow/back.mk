@@ -9,7 +9,7 @@ VIEWS := $(FLOW_BUILD)/views
 CORNERS := SS TT FF
 
 .PHONY: cts global_route detail_route route_fix route_eco final gds routed-picture views check-clock-tree check-hold-buffers check-slvt \
-  check-back check-back-bad signoff
+  check-back check-back-bad signoff stage-checksums
 
 cts: $(FLOW_BUILD)/cts.odb
 global_route: $(FLOW_BUILD)/global_route.odb
@@ -107,13 +107,11 @@ routed-picture: $(FLOW_BUILD)/final.gds flow/lib/routed_picture.py
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-VIEW_SDC := flow/$(FLOW_BLOCK).func.sdc flow/$(FLOW_BLOCK).shift.sdc
-
-views: $(FLOW_BUILD)/final.gds $(VIEWS)/$(FLOW_BLOCK).lef $(foreach corner,$(CORNERS),$(VIEWS)/$(FLOW_BLOCK)_$(corner).lib) \
-  $(VIEWS)/$(FLOW_BLOCK).scan_chains $(VIEWS)/hold_repair.txt
+views: $(FLOW_BUILD)/final.gds $(VIEWS)/$(FLOW_BLOCK).lef \
+  $(foreach corner,$(CORNERS),$(VIEWS)/$(FLOW_BLOCK)_$(corner)_late.lib $(VIEWS)/$(FLOW_BLOCK)_$(corner)_early.lib) \
+  $(VIEWS)/$(FLOW_BLOCK).func.sdc $(VIEWS)/$(FLOW_BLOCK).shift.sdc $(VIEWS)/$(FLOW_BLOCK).scan_chains $(VIEWS)/hold_repair.txt
 	cp $(FLOW_BUILD)/final.gds $(VIEWS)/$(FLOW_BLOCK).gds
 	cp $(FLOW_BUILD)/final.spef $(VIEWS)/$(FLOW_BLOCK).spef
-	cp $(VIEW_SDC) $(VIEWS)/
 	@ls -l $(VIEWS)
 
 # Abstract LEF and netlist
@@ -122,9 +120,16 @@ $(VIEWS)/$(FLOW_BLOCK).lef: $(FLOW_BUILD)/final.odb flow/lib/views.tcl
 	$(RUN_OPENROAD) flow/lib/views.tcl 2>&1 | tee $(FLOW_BUILD)/logs/views.log > /dev/null
 
 # One session a corner: with several corners loaded the fast view takes the slow clock-to-output
-$(VIEWS)/$(FLOW_BLOCK)_%.lib: $(FLOW_BUILD)/final.odb flow/lib/timing_view.tcl
-	@mkdir -p $(VIEWS)
-	VIEW_CORNER=$* $(RUN_OPENROAD) flow/lib/timing_view.tcl 2>&1 | tee $(FLOW_BUILD)/logs/timing_view_$*.log > /dev/null
+$(FLOW_BUILD)/reports/timing_view_%.lib: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef flow/lib/timing_view.tcl
+	VIEW_CORNER=$* $(RUN_OPENROAD) flow/lib/timing_view.tcl > $(FLOW_BUILD)/logs/timing_view_$*.log 2>&1 \
+	  || { tail -3 $(FLOW_BUILD)/logs/timing_view_$*.log; exit 1; }
+
+# Late and early views with 5% OCV, shifted to the flat port slack
+$(VIEWS)/$(FLOW_BLOCK)_%_late.lib $(VIEWS)/$(FLOW_BLOCK)_%_early.lib: $(FLOW_BUILD)/reports/timing_view_%.lib \
+  $(VIEWS)/$(FLOW_BLOCK).lef flow/lib/timing_view_ocv.tcl
+	VIEW_CORNER=$* VIEW_FIXED_PORTS='$(VIEW_MAX_DELAY_PORTS)' $(RUN_OPENROAD) flow/lib/timing_view_ocv.tcl \
+	  > $(FLOW_BUILD)/logs/timing_view_ocv_$*.log 2>&1 || { tail -3 $(FLOW_BUILD)/logs/timing_view_ocv_$*.log; exit 1; }
+	@grep 'offsets' $(FLOW_BUILD)/logs/timing_view_ocv_$*.log
 
 $(VIEWS)/$(FLOW_BLOCK).scan_chains: $(FLOW_BUILD)/final.odb scripts/write_scan_chains.tcl
 	@mkdir -p $(VIEWS)
@@ -189,7 +194,18 @@ check-back-bad:
 # The checks run in makes of their own, which do not inherit the -o of a resumed run. Each is given
 # final.odb as old, so that the scan targets copy it as it stands and no stage is remade. The scan copy
 # is removed first, because make keeps a copy of a file that it takes as old.
+STAGE_FILES := synth.v floorplan.odb global_place.odb place.odb cts_tree.odb cts.odb cts_shift.odb global_route.odb \
+  route.odb route_fix.odb route_eco.odb final.odb final.gds views/$(FLOW_BLOCK).v
+
+# Checksums of every stage's result, for the run record
+stage-checksums:
+	@$(call check_inputs,$(addprefix $(FLOW_BUILD)/,$(STAGE_FILES)))
+	@cd $(FLOW_BUILD) && for file in $(STAGE_FILES); do \
+	  echo "$$(md5sum < $$file | cut -c1-32) $$(sha256sum < $$file | cut -c1-64) $$(stat -c %s $$file) $$file"; \
+	done | tee reports/stage_checksums.txt
+
 signoff: views
+	@$(MAKE) --no-print-directory -o $(FLOW_BUILD)/final.odb stage-checksums
 	@status=0; signoff run signoff/$(FLOW_BLOCK).toml $(SIGNOFF_ARGS) || status=1; \
 	rm -f $(SCAN_BUILD)/final.odb; \
 	for target in check-back check-back-bad check-floorplan check-scan four-state check-views check-views-bad; do \

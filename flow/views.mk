@@ -8,7 +8,8 @@ VIEWS ?= $(FLOW_BUILD)/views
 VIEW_CHECK := $(FLOW_BUILD)/view_checks
 VIEW_CORNERS := SS TT FF
 VIEW_LEF := $(VIEWS)/$(FLOW_BLOCK).lef
-VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(FLOW_BLOCK)_$(corner).lib)
+VIEW_SIDES := late early
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(foreach side,$(VIEW_SIDES),$(VIEWS)/$(FLOW_BLOCK)_$(corner)_$(side).lib))
 VIEW_GDS := $(VIEWS)/$(FLOW_BLOCK).gds
 VIEW_SCAN := $(VIEWS)/$(FLOW_BLOCK).scan_chains
 VIEW_FLAT_DB ?= $(FLOW_BUILD)/final.odb
@@ -22,13 +23,17 @@ PYTHON_EXE ?= python3
 VIEW_UNTIMED := scan_clk test_mode scan_en fp_desc_tlast xp_desc_tlast axil_araddr[0] axil_araddr[1] \
   axil_awaddr[0] axil_awaddr[1] axil_bresp[0] axil_rresp[0]
 # The resets and scan ports are bounded by set_max_delay -ignore_clock_latency, which no Liberty arc can carry,
-# so their port timing is not compared
-VIEW_TIMING_EXCLUDE := core_rst_n cfg_rst_n tx_rst_n scan_in* scan_out* $(VIEW_UNTIMED)
+# so their arcs keep the model's figures and their port timing is not compared
+VIEW_MAX_DELAY_PORTS := core_rst_n cfg_rst_n tx_rst_n scan_in* scan_out*
+VIEW_TIMING_EXCLUDE := $(VIEW_MAX_DELAY_PORTS) $(VIEW_UNTIMED)
 VIEW_TIMING_LIMIT_PS := 5
+VIEW_TIMING_OPTIMISM_PS := 2
+
+include flow/handoff_sdc.mk
 
 .PHONY: check-views check-view-pins check-view-read check-view-labels check-view-timing check-view-scan check-views-bad
 
-check-views: check-view-pins check-view-read check-view-labels check-view-timing check-view-scan
+check-views: check-view-pins check-view-read check-view-labels check-view-timing check-view-scan check-view-sdc
 
 # RTL ports and the top that instantiates the block once
 $(VIEW_CHECK)/rtl_ports.json: $(FLOW_RTL) scripts/rtl_ports.tcl
@@ -47,14 +52,14 @@ check-view-pins: $(VIEW_CHECK)/rtl_ports.json
 # No warning of any kind is allowed in the session, which would show a missing pin or arc
 check-view-read: $(VIEW_CHECK)/$(FLOW_BLOCK)_top.v
 	@$(call check_inputs,$(VIEW_LEF) $(VIEW_LIBS))
-	@status=0; for corner in $(VIEW_CORNERS); do \
-	  log=$(VIEW_CHECK)/read_$$corner.log; \
-	  CHECK_LEF=$(VIEW_LEF) CHECK_LIB=$(VIEWS)/$(FLOW_BLOCK)_$$corner.lib CHECK_CORNER=$$corner CHECK_TOP=$< \
+	@status=0; for corner in $(VIEW_CORNERS); do for side in $(VIEW_SIDES); do \
+	  log=$(VIEW_CHECK)/read_$${corner}_$$side.log; \
+	  CHECK_LEF=$(VIEW_LEF) CHECK_LIB=$(VIEWS)/$(FLOW_BLOCK)_$${corner}_$$side.lib CHECK_CORNER=$$corner CHECK_TOP=$< \
 	    CHECK_UNTIMED='$(VIEW_UNTIMED)' $(RUN_OPENROAD) scripts/check_view_read.tcl > $$log 2>&1 || status=1; \
 	  grep -E '^(\[WARNING|\[ERROR|Error|FAIL|PASS|view|  )' $$log; \
-	  if grep -Eq '^\[(WARNING|ERROR)' $$log; then echo "FAIL warning: the session at $$corner warned"; status=1; fi; \
+	  if grep -Eq '^\[(WARNING|ERROR)' $$log; then echo "FAIL warning: the session on the $$corner $$side view warned"; status=1; fi; \
 	  grep -q '^PASS' $$log || status=1; \
-	done; exit $$status
+	done; done; exit $$status
 
 check-view-labels:
 	@$(call check_inputs,$(VIEW_GDS) $(VIEW_LEF) $(VIEW_TECHNOLOGY))
@@ -62,21 +67,26 @@ check-view-labels:
 	$(PYTHON_EXE) scripts/check_view_labels.py --gds $(VIEW_GDS) --lef $(VIEW_LEF) --technology $(VIEW_TECHNOLOGY) \
 	  | tee $(VIEW_CHECK)/labels.log
 
-# Port timing through each view against the flat run at its corner, both from the functional SDC
+# Port timing through each corner's view pair, late as -max and early as -min, against the flat run with OCV at
+# its corner, both from the functional SDC
 check-view-timing: $(VIEW_CHECK)/$(FLOW_BLOCK)_top.v
 	@$(call check_inputs,$(VIEW_LEF) $(VIEW_LIBS) $(VIEW_FLAT_DB) $(VIEW_FLAT_SPEF))
 	@status=0; for corner in $(VIEW_CORNERS); do \
 	  PORT_TIMING_SIDE=flat CHECK_CORNER=$$corner CHECK_SDC=flow/$(FLOW_BLOCK).func.sdc CHECK_DB=$(VIEW_FLAT_DB) \
 	    CHECK_SPEF=$(VIEW_FLAT_SPEF) PORT_TIMING_OUT=$(VIEW_CHECK)/port_timing_flat_$$corner.txt \
 	    $(RUN_OPENROAD) scripts/check_port_timing.tcl > $(VIEW_CHECK)/port_timing_flat_$$corner.log 2>&1 \
-	    || { tail -3 $(VIEW_CHECK)/port_timing_flat_$$corner.log; status=1; continue; }; \
+	    || { tail -3 $(VIEW_CHECK)/port_timing_flat_$$corner.log; echo "FAIL flat: no flat port timing at $$corner"; \
+	         status=1; continue; }; \
 	  grep '^mean arrival' $(VIEW_CHECK)/port_timing_flat_$$corner.log; \
+	  log=$(VIEW_CHECK)/port_timing_view_$$corner.log; \
 	  PORT_TIMING_SIDE=view CHECK_CORNER=$$corner CHECK_SDC=flow/$(FLOW_BLOCK).func.sdc CHECK_LEF=$(VIEW_LEF) \
-	    CHECK_LIB=$(VIEWS)/$(FLOW_BLOCK)_$$corner.lib CHECK_TOP=$< PORT_TIMING_OUT=$(VIEW_CHECK)/port_timing_view_$$corner.txt \
+	    CHECK_LIB=$(VIEWS)/$(FLOW_BLOCK)_$${corner}_late.lib CHECK_LIB_EARLY=$(VIEWS)/$(FLOW_BLOCK)_$${corner}_early.lib \
+	    CHECK_TOP=$< PORT_TIMING_OUT=$(VIEW_CHECK)/port_timing_view_$$corner.txt \
 	    PORT_TIMING_FLAT=$(VIEW_CHECK)/port_timing_flat_$$corner.txt PORT_TIMING_LIMIT_PS=$(VIEW_TIMING_LIMIT_PS) \
-	    PORT_TIMING_EXCLUDE='$(VIEW_TIMING_EXCLUDE)' \
-	    $(RUN_OPENROAD) scripts/check_port_timing.tcl > $(VIEW_CHECK)/port_timing_view_$$corner.log 2>&1 || status=1; \
-	  grep -E "^(Error|FAIL|PASS|$$corner |[0-9]+ ports)" $(VIEW_CHECK)/port_timing_view_$$corner.log | head -40; \
+	    PORT_TIMING_OPTIMISM_PS=$(VIEW_TIMING_OPTIMISM_PS) PORT_TIMING_EXCLUDE='$(VIEW_TIMING_EXCLUDE)' \
+	    $(RUN_OPENROAD) scripts/check_port_timing.tcl > $$log 2>&1 || status=1; \
+	  grep -E "^(Error|FAIL|PASS|$$corner |[0-9]+ ports)" $$log | head -40; \
+	  grep -q '^PASS' $$log || { echo "FAIL port timing at $$corner"; status=1; }; \
 	done; exit $$status
 
 check-view-scan:
@@ -84,9 +94,26 @@ check-view-scan:
 	@mkdir -p $(VIEW_CHECK)
 	python3 scripts/check_scan_chains.py $(VIEW_SCAN) | tee $(VIEW_CHECK)/scan.log
 
+# The bad case's flat run keeps 5% OCV
+VIEW_BAD_SDC := $(VIEW_BAD)/$(FLOW_BLOCK).sdc $(VIEW_BAD)/derates.tcl
+
+# Port timing through a bad view pair (late, early) must fail and name the miss: the setup arc made 30 ps short,
+# views without OCV, and the late view read as the early one, whose clock-to-output is the longest
+define view_timing_bad
+if PORT_TIMING_SIDE=view CHECK_CORNER=SS CHECK_SDC='$(VIEW_BAD_SDC)' CHECK_LEF=$(VIEW_BAD)/$(FLOW_BLOCK).lef \
+    CHECK_LIB=$(VIEW_BAD)/$(2) CHECK_LIB_EARLY=$(VIEW_BAD)/$(3) CHECK_TOP=$(VIEW_BAD)/top.v \
+    PORT_TIMING_OUT=$(VIEW_CHECK)/port_timing_view_bad_$(1).txt PORT_TIMING_FLAT=$(VIEW_CHECK)/port_timing_flat_bad.txt \
+    PORT_TIMING_LIMIT_PS=$(VIEW_TIMING_LIMIT_PS) PORT_TIMING_OPTIMISM_PS=$(VIEW_TIMING_OPTIMISM_PS) \
+    PORT_TIMING_EXCLUDE='tx_axis_tuser scan_in*' \
+    $(RUN_OPENROAD) scripts/check_port_timing.tcl > $(VIEW_CHECK)/port_timing_view_bad_$(1).log 2>&1; then \
+  echo "check_port_timing passed the bad views $(2) and $(3)"; exit 1; fi; \
+grep -q '^FAIL optimistic: $(4)' $(VIEW_CHECK)/port_timing_view_bad_$(1).log \
+  || { echo "bad timing $(1): no optimistic $(4)"; exit 1; }
+endef
+
 # Each view check must fail on its bad case and name the miss. The bad case's unconnected inputs have no path
 # on either side and are left out of its timing.
-check-views-bad: $(VIEW_CHECK)/rtl_ports.json $(VIEW_CHECK)/$(FLOW_BLOCK)_top.v
+check-views-bad: $(VIEW_CHECK)/rtl_ports.json $(VIEW_CHECK)/$(FLOW_BLOCK)_top.v check-view-sdc-bad
 	@if python3 scripts/check_view_pins.py --rtl $< --lef $(VIEW_BAD)/$(FLOW_BLOCK).lef \
 	    --lib $(VIEW_BAD)/$(FLOW_BLOCK)_SS.lib > $(VIEW_CHECK)/pins_bad.log 2>&1; then \
 	  echo "check_view_pins passed a bad abstract"; exit 1; fi
@@ -105,23 +132,20 @@ check-views-bad: $(VIEW_CHECK)/rtl_ports.json $(VIEW_CHECK)/$(FLOW_BLOCK)_top.v
 	  echo "check_view_labels passed a bad layout"; exit 1; fi
 	@for item in missing layer place extra; do grep -q "^FAIL $$item" $(VIEW_CHECK)/labels_bad.log \
 	  || { echo "bad labels: no $$item failure"; exit 1; }; done
-	PORT_TIMING_SIDE=flat CHECK_CORNER=SS CHECK_SDC=$(VIEW_BAD)/$(FLOW_BLOCK).sdc CHECK_DB=$(VIEW_BAD)/$(FLOW_BLOCK).v \
+	PORT_TIMING_SIDE=flat CHECK_CORNER=SS CHECK_SDC='$(VIEW_BAD_SDC)' CHECK_DB=$(VIEW_BAD)/$(FLOW_BLOCK).v \
 	  CHECK_SPEF= PORT_TIMING_OUT=$(VIEW_CHECK)/port_timing_flat_bad.txt \
-	  $(RUN_OPENROAD) scripts/check_port_timing.tcl > $(VIEW_CHECK)/port_timing_flat_bad.log 2>&1
-	@if PORT_TIMING_SIDE=view CHECK_CORNER=SS CHECK_SDC=$(VIEW_BAD)/$(FLOW_BLOCK).sdc CHECK_LEF=$(VIEW_BAD)/$(FLOW_BLOCK).lef \
-	    CHECK_LIB=$(VIEW_BAD)/$(FLOW_BLOCK)_SS.lib CHECK_TOP=$(VIEW_BAD)/top.v \
-	    PORT_TIMING_OUT=$(VIEW_CHECK)/port_timing_view_bad.txt PORT_TIMING_FLAT=$(VIEW_CHECK)/port_timing_flat_bad.txt \
-	    PORT_TIMING_LIMIT_PS=$(VIEW_TIMING_LIMIT_PS) PORT_TIMING_EXCLUDE='tx_axis_tuser scan_in*' \
-	    $(RUN_OPENROAD) scripts/check_port_timing.tcl > $(VIEW_CHECK)/port_timing_view_bad.log 2>&1; then \
-	  echo "check_port_timing passed a bad view"; exit 1; fi
-	@grep -q '^FAIL agreement' $(VIEW_CHECK)/port_timing_view_bad.log || { echo "bad timing: no agreement failure"; exit 1; }
+	  $(RUN_OPENROAD) scripts/check_port_timing.tcl > $(VIEW_CHECK)/port_timing_flat_bad.log 2>&1 \
+	  || { tail -3 $(VIEW_CHECK)/port_timing_flat_bad.log; exit 1; }
+	@$(call view_timing_bad,short_setup,$(FLOW_BLOCK)_SS.lib,$(FLOW_BLOCK)_SS.lib,input fp_axis_tvalid setup)
+	@$(call view_timing_bad,nominal,$(FLOW_BLOCK)_SS_nominal_late.lib,$(FLOW_BLOCK)_SS_nominal_early.lib,output fp_axis_tready setup)
+	@$(call view_timing_bad,longest,$(FLOW_BLOCK)_SS_late.lib,$(FLOW_BLOCK)_SS_late.lib,output fp_axis_tready hold)
 	@$(call check_inputs,$(VIEW_SCAN))
 	sed -f $(VIEW_BAD)/scan_segments.sed $(VIEW_SCAN) > $(VIEW_CHECK)/scan_bad.scan_chains
 	@if python3 scripts/check_scan_chains.py $(VIEW_CHECK)/scan_bad.scan_chains > $(VIEW_CHECK)/scan_bad.log 2>&1; then \
 	  echo "check_scan_chains passed a bad description"; exit 1; fi
 	@grep -q '^FAIL segment' $(VIEW_CHECK)/scan_bad.log || { echo "bad scan description: no segment failure"; exit 1; }
 	@grep -h '^FAIL' $(VIEW_CHECK)/pins_bad.log $(VIEW_CHECK)/read_bad.log $(VIEW_CHECK)/labels_bad.log \
-	  $(VIEW_CHECK)/port_timing_view_bad.log $(VIEW_CHECK)/scan_bad.log | cut -c1-160
+	  $(VIEW_CHECK)/port_timing_view_bad_*.log $(VIEW_CHECK)/scan_bad.log | cut -c1-160
 	@grep -h '^\[WARNING' $(VIEW_CHECK)/read_bad.log | head -3
 	@echo "each view check failed on its bad case, as it must"
 
