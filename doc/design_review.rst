@@ -364,3 +364,52 @@ Faults found in the flow and the sign-off target while closing the design, each 
      - ``closing-2``'s second make: 145 hold cells and three larger buffers, routed again with no
        violation after four passes; sign-off ``slack`` and ``electrical`` pass (hold +5.2 ps at FF in
        func, no slew pin over), and ``routing`` and ``lvs`` find no open or short (``runs/closing-2.rst``)
+
+Hand-off
+--------
+
+Faults found in the release's hand-off: what a chip team receives and how it rebuilds it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 32 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run that covers it
+   * - H1
+     - Release 1.0's Liberty views came from ``write_timing_model``, which sets the SDC's derates
+       aside and keeps one clock-to-output table an output, the longest path's. Against the flat
+       timing with 5% OCV they were 17 to 46 ps optimistic in setup and 227 to 387 ps in output
+       hold, so a chip could pass hold on a path that fails. The view check held them to the flat
+       timing without OCV. The SDC views were copies of the flow's, which source the sign-off
+       command's ``sdc.tcl`` and keep the flow-only switch ``::octans_scan_enable_free``, so a
+       chip's STA stopped at the ``source`` line.
+     - major
+     - A late and an early view per corner (``flow/lib/timing_view_ocv.tcl``): the model's arcs
+       are moved, port by port, data edge by data edge and check by check, by the difference between
+       the port's slack through the model and the flat slack with OCV, the late view taking the
+       longest clock-to-output and the early view the shortest. The chip reads them as ``-max`` and
+       ``-min`` and sets the instance's cell derate to 1.0. The SDC of each mode is written from the
+       flow's on the final database (``flow/lib/handoff_sdc.tcl``) with every command resolved and
+       the budgets on a named reference register, moved by its offset from the mean arrival.
+     - ``make check-views``: port timing through each view pair within 5 ps of the flat timing with
+       OCV and never more than 2 ps optimistic, at SS, TT and FF; each SDC read alone within 1 ps
+       of the flow SDC at SS and FF. ``make check-views-bad``: fails on views without OCV
+       (``FAIL optimistic``, +7.0 ps), on the longest clock-to-output read as the early view
+       (+19.6 ps) and on an SDC that sources an outside file. Figures of the release in
+       ``runs/release-1.0.1.rst``
+   * - H2
+     - A clean-checkout rebuild of release 1.0 on another machine of the same kind failed
+       ``rebuilt`` on five views. Its databases were equal through global placement and differed
+       from the placement stage on, whose result moved with the size of the process environment
+       (an 8-byte variable was enough) and with the length of the checkout's path.
+     - major
+     - Every OpenROAD session runs in a fixed environment (``flow/lib/openroad.sh``). The checkout
+       path's length still moves the layout, so the README names the release run's path length, and
+       every whole run records the checksums of its stage databases.
+     - ``runs/rebuild-elsewhere.rst``: with the wrapper, two placement runs that differ only in a
+       6,000-byte variable give the same database, three checkouts at paths of equal length give
+       the same database, and one at a longer path does not

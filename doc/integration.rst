@@ -7,16 +7,11 @@ path and the exception path), its south neighbour is the MAC, and an AXI4-Lite m
 side configures it. The rules below are what these neighbours and the chip must keep. The block's
 own behaviour at its ports is given in the interface specification.
 
-The figures in these notes were measured on the final database of run ``closing-2``
-(``runs/closing-2.rst``), which ran commit cd487a0 through detailed route and commits bdeb93e and
-5341961 from the routed repair on. On that run the project's clock-tree check passes at every
-corner, and the ``core_clk`` tree meets the specification's insertion limit (see below). In the
-run's second make the sign-off command failed on one check alone, ``rebuilt``, because the hand-off
-views committed under ``views/`` were still those of ``closing-1``. With the run's own views
-committed (commit ae3f4be), ``make signoff SIGNOFF_ARGS=--release`` in the same build, on the same
-final database, gave SIGNOFF PASS (30 checks passed; frozen, antenna, levels and faults not
-applicable), and every project check in that make passed. The block is signed off on
-``closing-2``. Figures that rest on the SRAM macros' typical-only views are marked as estimates.
+These notes describe release 1.0.1, which is a new layout of the netlist of release 1.0 (run
+``closing-2``). Where a figure names no other run, it was measured on the final database of run
+``release-1.0.1`` (``runs/release-1.0.1.rst``). On that database the project's clock-tree check
+passes at every corner, and the ``core_clk`` tree meets the specification's insertion limit (see
+below). Figures that rest on the SRAM macros' typical-only views are marked as estimates.
 
 Neighbours
 ----------
@@ -116,20 +111,22 @@ and ``tx_rst_n`` overlap for at least their minimum lengths. While ``test_mode``
 have no effect.
 
 The block's ``core_clk`` and ``cfg_clk`` trees are matched to each other from the pins. At the 604
-crossing registers the two clocks are 51.5, 54.9 and 58.6 ps apart at SS, TT and FF in
-``closing-2``. Any skew between the two at the block's pins adds directly to this, and the
-crossings allow 80 ps, so the chip must deliver them aligned within 21.4 ps.
+crossing registers the two clocks are 50.6, 54.2 and 58.1 ps apart at SS, TT and FF in
+``release-1.0.1``. Any skew between the two at the block's pins adds directly to this, and the
+crossings allow 80 ps, so the chip must deliver them aligned within 21.9 ps.
 
 The chip's tree must know how late each clock reaches the block's registers. The table gives the
-earliest and latest register clock arrival after the edge at the block's clock pin, as the Liberty
-views carry them (their ``min_clock_tree_path`` and ``max_clock_tree_path``, without OCV), and the
-mean arrival with 5% OCV, from which the port budgets count. The specification limits the
-insertion delay to 350 ps. Measured midway between early and late with 5% OCV at every sink,
-``closing-2`` meets it at every corner: ``core_clk`` reaches 323.4 ps at SS, 264.2 ps at TT and
-234.1 ps at FF. ``cfg_clk`` reaches 298.8 ps and ``tx_clk`` 167.8 ps at SS. The skew inside each
-domain is at most 75.4 ps (``core_clk`` at SS), within the specification's 80 ps.
+earliest and latest register clock arrival after the edge at the block's clock pin, without OCV,
+and the mean arrival with 5% OCV, from which the port budgets count. The Liberty views carry the
+earliest and latest as ``min_clock_tree_path`` and ``max_clock_tree_path``, but they take them
+from a model with the SDC's ``BUFx4_ASAP7_75t_R`` driver on the clock pin, so they are 2 to 10 ps
+above the table (most for ``core_clk`` at SS). The specification limits the insertion delay to
+350 ps. Measured midway between early and late with 5% OCV at every sink, ``release-1.0.1`` meets
+it at every corner: ``core_clk`` reaches 321.8 ps at SS, 262.9 ps at TT and 232.9 ps at FF.
+``cfg_clk`` reaches 298.6 ps and ``tx_clk`` 167.5 ps at SS. The skew inside each domain is at most
+74.3 ps (``core_clk`` at SS), within the specification's 80 ps.
 
-.. list-table:: Register clock arrival after the edge at the pin, ps (closing-2)
+.. list-table:: Register clock arrival after the edge at the pin, ps (release-1.0.1)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -138,21 +135,21 @@ domain is at most 75.4 ps (``core_clk`` at SS), within the specification's 80 ps
      - TT: earliest, latest, mean
      - FF: earliest, latest, mean
    * - ``core_clk``
-     - 233.6, 322.2, 288.6
-     - 189.3, 264.7, 231.6
-     - 166.2, 235.5, 202.1
+     - 233.1, 320.6, 287.7
+     - 188.7, 263.3, 230.8
+     - 165.6, 234.3, 201.5
    * - ``cfg_clk``
-     - 250.1, 298.4, 279.8
-     - 192.0, 233.6, 216.5
-     - 160.9, 199.6, 182.8
+     - 250.3, 298.3, 279.9
+     - 192.2, 233.5, 216.5
+     - 161.0, 199.5, 182.8
    * - ``tx_clk``
-     - 115.5, 166.8, 149.3
-     - 89.2, 131.4, 114.9
-     - 75.7, 113.1, 97.1
+     - 115.1, 166.5, 149.0
+     - 88.8, 131.0, 114.6
+     - 75.2, 112.7, 96.7
 
 The tree is built to clock the macros' clock pins a little ahead of the registers that launch into
 them, but the earliest ``core_clk`` arrivals are at registers: at SS, control registers of the
-ingress and the core reset synchronizer come first (233.6 ps), and most of the 544 registers within
+ingress and the core reset synchronizer come first (233.1 ps), and most of the 546 registers within
 10 ps of them are in the inserter. ``cfg_clk`` has a chain of delay buffers at its root so that it
 meets ``core_clk`` at the crossing registers.
 
@@ -203,7 +200,7 @@ and must not change before "earliest" after the capturing edge. An output change
 minimum and maximum clock-to-output after the edge at the pin. The resets and scan ports, which
 ``set_max_delay`` bounds, and the unread inputs are left out.
 
-.. list-table:: Port windows at the pins, ps after the edge at the block's clock pin (closing-2)
+.. list-table:: Port windows at the pins, ps after the edge at the block's clock pin (release-1.0.1)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -212,29 +209,29 @@ minimum and maximum clock-to-output after the edge at the pin. The resets and sc
      - TT
      - FF
    * - north inputs (838), latest, earliest
-     - 787.5, 234.7
-     - 849.2, 192.8
-     - 869.2, 182.6
+     - 786.0, 235.8
+     - 850.4, 192.4
+     - 866.8, 181.5
    * - north outputs (4), clock-to-output max, min
-     - 735.8, 395.4
-     - 537.2, 298.0
-     - 429.4, 244.9
+     - 735.5, 395.3
+     - 537.2, 297.8
+     - 429.6, 244.7
    * - ``tx_axis_tready``, latest, earliest
-     - 914.4, 79.4
-     - 1,030.7, 73.3
-     - 1,097.8, 69.8
+     - 913.8, 78.6
+     - 1,030.0, 72.6
+     - 1,097.0, 69.2
    * - south outputs (291), clock-to-output max, min
-     - 436.4, 261.6
-     - 304.5, 191.2
-     - 233.0, 151.4
+     - 436.7, 261.5
+     - 304.5, 190.7
+     - 233.0, 151.2
    * - AXI4-Lite inputs (61), latest, earliest
-     - 1,737.2, 236.9
-     - 1,784.7, 189.2
-     - 1,812.6, 161.6
+     - 1,738.4, 237.4
+     - 1,785.9, 189.8
+     - 1,813.8, 162.2
    * - AXI4-Lite outputs (39), clock-to-output max, min
-     - 885.1, 374.7
-     - 636.6, 276.0
-     - 497.8, 221.0
+     - 880.9, 374.7
+     - 634.0, 276.0
+     - 496.1, 221.1
 
 Outline and pins
 ----------------
@@ -355,18 +352,20 @@ its bad case in ``tests/cases/views_bad`` (``make check-views-bad``).
      - the abstract: signal pins where the floorplan put them, the M9 straps as VDD and VSS pins,
        and M1 to M8 obstructed over the occupied area
    * - Liberty
-     - ``octans_encap_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - the functional timing at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each
-       written in a session of its own from the functional SDC without port drivers, with the
-       clock insertion of that corner and the supplies as ``pg_pin``
+     - ``octans_encap_SS_late.lib``, ``_SS_early.lib``, and the same for TT and FF
+     - the functional port timing at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+       with 5% OCV, each corner written in a session of its own. Both views of a corner carry setup
+       and hold at every timed input; the late view has the longest clock-to-output at every
+       output, the early view the shortest. The supplies are ``pg_pin`` groups.
    * - netlist, SPEF
      - ``octans_encap.v``, ``octans_encap.spef``
      - the final netlist with scan chains and hold cells, and its parasitics (ASAP7 has one set of
        extraction rules, so one file serves every corner)
    * - SDC
      - ``octans_encap.func.sdc``, ``octans_encap.shift.sdc``
-     - the constraints of each mode as signed off. They source the sign-off command's ``sdc.tcl``
-       for the mean clock arrival.
+     - the constraints of each mode as signed off, with every command resolved. They read no other
+       file. Port budgets count from a named register clock pin, moved by that register's offset
+       from the mean register arrival, which the file gives at each corner.
    * - scan chain description
      - ``octans_encap.scan_chains``
      - the shift protocol, and for each chain its ports, length, domain segments, lockup latches

@@ -1,0 +1,137 @@
+Rebuild on another machine (review row H2)
+===========================================
+
+A clean-checkout ``make signoff FLOW_THREADS=12`` of 6cb019c on another machine of the same kind (15
+cores, 48 GB) failed only ``rebuilt``: five of eight views differed from release 1.0's. Its stage
+databases, as given with the finding, equal ours up to global placement and differ from placement on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - release 1.0 (``closing-2``, ``closing-3``), MD5
+     - the other machine, MD5
+   * - ``synth.v``
+     - 2d92f7f605ac3d7741a159f624ed501d
+     - equal
+   * - ``floorplan.odb``
+     - 90d3669235925a79ebef4d8d3ffdde13
+     - equal
+   * - ``global_place.odb``
+     - b0788e3b30be745df16c180b4cd18d2d
+     - equal
+   * - ``place.odb``
+     - bc75be24e9f0c3fafd810813c5671e77
+     - 10c1f7849de66fb01dc853bf65fd46bf (same size)
+
+So the placement stage (``flow/lib/place.tcl``: port buffers, ``repair_design``, legalization,
+``repair_timing``, mirroring) is the first to move. Its log on the other machine was not available.
+
+Cause
+-----
+
+We reran only the placement stage on ``closing-3``'s ``global_place.odb`` at 12 threads, changing one
+condition at a time, and compared ``place.odb`` by MD5. Each run took 7 to 12 minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 40
+
+   * - condition
+     - ``place.odb``
+     - result
+   * - as the flow ran it (twice, once beside five other runs)
+     - bc75be24
+     - equal to ``closing-3``
+   * - address-space randomization off (``setarch -R``)
+     - bc75be24
+     - equal
+   * - 12 threads on 4 cores (``taskset -c 0-3``)
+     - bc75be24
+     - equal
+   * - one more variable of 8 bytes in the environment
+     - 99240e1d
+     - moved
+   * - one more variable of 15 bytes
+     - 8246cf1c
+     - moved
+   * - one more variable of 6,000 bytes
+     - f14ad70a
+     - moved
+   * - ``env -i`` with PATH and HOME only
+     - 9d891a54
+     - moved
+   * - ``GLIBC_TUNABLES=glibc.cpu.hwcaps=-AVX2,-FMA,-FMA4,-AVX`` (the C library's maths without FMA)
+     - 8246cf1c
+     - moved, but equal to a dummy variable of the same length: the maths routines are not the cause
+   * - ``MALLOC_PERTURB_=165``
+     - 99240e1d
+     - moved, equal to the 8-byte variable
+   * - allocator with one arena and no thread cache
+     - db603e0d
+     - moved
+   * - a preloaded library that leaves 2,000 filled holes in the heap
+     - 1c2ef707
+     - moved
+   * - jemalloc preloaded
+     - no database
+     - ``repair_design`` crashed (signal 11 in ``DelayCalcBase::checkDelay``)
+   * - the checkout at a path of 109 characters (10 as run)
+     - 9e15f960
+     - moved
+
+The databases that moved differ from ``closing-3``'s in a few dozen bytes. The placement as DEF and
+both timing reports are equal, so the cells, their places and the timing are the same, and what moved
+is the order in which ``odb`` holds objects (the ids that repair gives its buffers). Every later stage
+walks the database in that order, so clock trees, global route and detailed route diverge from there,
+as on the other machine (30,154 violations after the first detailed-route pass against 30,579).
+
+OpenROAD's placement repair depends on where its objects lie in the heap, and the size of the
+process's environment shifts the heap. A crash under another allocator points the same way. Pinning
+the allocator (one arena, no thread cache, freed memory filled) did not help: the preloaded heap
+shift still moved the result under those settings, in both of two pairs of runs. Another machine has
+another environment (user, paths, shell, CI variables), so the environment alone explains a rebuild
+that moves, and the tests above found no other cause: neither the CPU's features, the number of cores,
+the load nor the address-space layout moved it.
+
+Fix
+---
+
+Every OpenROAD session now runs through ``flow/lib/openroad.sh``, which hands OpenROAD a fixed
+environment: ``PATH``, ``HOME`` and ``LC_ALL`` at fixed values, and only the project's own variables
+(``FLOW_*``, ``CHECK_*``, ``VIEW_*`` and the like), whose values are the same on any machine of this
+kind for the same make target. The script is hashed into every stage from the floorplan on, so the
+layout was built again (release 1.0.1).
+
+With the wrapper, on the same ``global_place.odb``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - condition
+     - ``place.odb``
+   * - the wrapper
+     - 1c1812d3
+   * - the wrapper, with a 6,000-byte variable in the calling environment
+     - 1c1812d3, equal
+   * - the wrapper, from the checkout at a path of 109 characters (10 as run)
+     - 8fe30050, moved
+   * - the wrapper, three checkouts at paths of 38 characters (two names), ``build/`` linked to
+       folders with paths of 38 and 88 characters
+     - 86bed486, all three equal
+   * - ``make`` in the release run's checkout (``/work/octans-encap``) and in a second checkout of the
+       same commit at another path of 18 characters (``/work/octans-check``), other build folder,
+       other calling process
+     - 5cd44f58, equal
+
+So the environment no longer matters, nor does where ``build/`` points, but the length of the
+checkout's path still does. OpenROAD's Tcl turns each script's relative path into an absolute one, so
+a longer checkout gives longer strings on the heap. We found no way to fix that from the flow without
+moving the checkout, so a rebuild that must equal the release is made from a checkout whose path has
+the same length as the release run's (``/work/octans-encap``, 18 characters). The checkout's name and
+the build folder are free.
+
+What was not tested: a rebuild on a second machine. Yosys and KLayout run outside the wrapper;
+synthesis, the floorplan and global placement were equal on both machines, and the GDS differs only
+in its date records from run to run.
