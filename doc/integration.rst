@@ -278,7 +278,7 @@ run north to south from y 4.3 to 95.1 um, 0.8 um wide, VDD and VSS alternating 2
 VDD and 69 VSS straps, each net at a 5.4 um pitch). The chip's grid lands on every strap. There
 are no M8 straps. The cell rails are on M1 and M2 and reach M9 through single-cut stacks.
 
-The block's static drop is 2.39% (16.7 mV) on the worse rail (VSS) in ``closing-2``, and 1.21% on
+The block's static drop is 2.39% (16.7 mV) on the worse rail (VSS) in ``release-1.0.1``, and 1.21% on
 VDD, an estimate. The analysis fed each net along the full length of its M9 straps, so the chip's
 own drop to the straps adds to it, and the two must share the chip's budget. The power behind it
 is 84.8 mW at TT on the sustained workload, on the final netlist, also an estimate. The sign-off's
@@ -328,7 +328,7 @@ before it and does not invert.
      - none
 
 The scan chain description lists every flop of every chain in order. The project's shift
-simulation passed through all 16 chains on the ``closing-2`` final database.
+simulation passed through all 16 chains on the ``release-1.0.1`` final database.
 
 Hand-off views
 --------------
@@ -375,64 +375,54 @@ its bad case in ``tests/cases/views_bad`` (``make check-views-bad``).
      - the hold cells and their area by class against the plan, by mode, and by launch and
        capture clock in each mode
 
-The checks on the ``closing-2`` views gave these results. The LEF and each Liberty view link in a
-top that instantiates the block once, with the kit, and the session gives no warning. Every pin has
-a timing arc except eleven that have none in functional operation (``scan_clk``, ``test_mode``,
-``scan_en``, both ``desc_tlast`` inputs, the two low address bits of each AXI4-Lite channel and
-bit 0 of both responses). The LEF, the three Liberty views and the RTL top have the same 1,283
-port bits with the same directions and widths. The GDS's top cell has a label on each of the 1,285
-pins, on the pin's layer and within its shape. The hold-repair report counts 3,697 hold buffers,
-3.37% of the standard-cell area, against the specification's limit of 8%.
+The chip reads a corner's two Liberty views as one library pair, the late view for the longest paths
+and the early view for the shortest. In OpenSTA that is ``read_liberty -max octans_encap_SS_late.lib``
+and ``read_liberty -min octans_encap_SS_early.lib``, one corner a session, and an MMMC library set
+takes them the same way. The arcs carry the 5% OCV of the signed-off timing already, so the chip must
+not derate the block again. It sets the instance's cell derate to 1.0, which in OpenSTA overrides a
+global derate (``u_octans_encap`` stands for the chip's instance)::
 
-Port timing through each view was compared with the flat run at the same corner, on 1,234 ports
-(the resets and scan ports, which ``set_max_delay`` bounds, and the eleven pins without an arc are
-left out). Both sides count the
-budgets from the clock pin and use the SDC's drivers and loads.
+    set_timing_derate -early -cell_delay 1.0 [get_cells u_octans_encap]
+    set_timing_derate -late -cell_delay 1.0 [get_cells u_octans_encap]
 
-.. list-table:: Largest difference of port slack, view against flat, ps (closing-2)
-   :header-rows: 1
-   :widths: 40 20 20 20
+The views are made from ``write_timing_model``'s model, whose arcs carry no OCV and whose
+clock-to-output is the longest path's. Each arc is moved, port by port, for a rising and a falling
+edge, by the difference between the port's slack through the model and the flat slack with OCV. The
+late view takes the setup difference at the outputs and the early view the hold difference, so its
+clock-to-output is the shortest path's. The offsets grow with the corner's delays: at SS the
+arcs moved by up to 32 ps for setup and up to 424 ps for hold. Two things stay as the model wrote them. The resets and scan ports keep arcs without OCV,
+because the SDC bounds them by ``set_max_delay -ignore_clock_latency``, which no arc can carry. The
+clock insertion attributes (``min_clock_tree_path``, ``max_clock_tree_path``) carry no OCV. The
+output tables keep the model's dependence on load, so the OCV is exact at the 5 fF of the SDC and
+follows the model's slope at other loads.
 
-   * - check
-     - SS
-     - TT
-     - FF
-   * - input setup, flat without OCV
-     - +1.7
-     - +1.2
-     - +0.9
-   * - input hold, flat without OCV
-     - +1.5
-     - +0.9
-     - +0.5
-   * - output setup, flat without OCV
-     - +4.9
-     - +3.1
-     - +2.1
-   * - input setup, flat with 5% OCV
-     - +30.7
-     - +22.5
-     - +18.2
-   * - input hold, flat with 5% OCV
-     - +27.5
-     - +20.6
-     - +17.0
-   * - output setup, flat with 5% OCV
-     - +46.0
-     - +32.9
-     - +25.3
-   * - output hold, flat with 5% OCV
-     - +387.0
-     - +287.8
-     - +227.0
+The checks on the ``release-1.0.1`` views gave these results. The LEF and each of the six Liberty
+views link in a top that instantiates the block once, with the kit, and the session gives no warning.
+Every pin has a timing arc except eleven that have none in functional operation (``scan_clk``,
+``test_mode``, ``scan_en``, both ``desc_tlast`` inputs, the two low address bits of each AXI4-Lite
+channel and bit 0 of both responses). The LEF, the six Liberty views and the RTL top have the same
+1,283 port bits with the same directions and widths. The GDS's top cell has a label on each of the
+1,285 pins, on the pin's layer and within its shape. The hold-repair report counts 3,700 hold buffers,
+3.38% of the standard-cell area, against the specification's limit of 8%.
 
-A positive figure means the view is optimistic. The views agree with the flat timing without OCV
-within 5 ps, but two things are not in them. OpenROAD's ``write_timing_model`` sets the SDC's
-derates aside, so the views carry no OCV and are 17 to 46 ps optimistic against the
-signed-off timing. It also writes one clock-to-output table for each output, from the longest
-path, so hold at a neighbour of an output cannot be timed through the views. Until the views carry
-both, the chip should time the block's ports with the windows above, or flat with the netlist, the
-SPEF and the functional SDC.
+Port timing through each corner's view pair was compared with the flat timing with 5% OCV at the same
+corner, on 1,234 ports, rising and falling edges apart (the resets and scan ports and the eleven pins
+without an arc are left out). Both sides count the budgets from the clock pin and use the SDC's
+drivers and loads. The check passes when every port agrees within 5 ps and no view is more than 2 ps
+optimistic. Setup and hold at the inputs and the outputs agreed to 0.0 ps at SS, TT and FF. That is
+by construction, since the views are made from the same flat figures, and what the check shows is
+that the files, read as a chip reads them, give those figures. Views without OCV fail it (7.0 ps
+optimistic in output setup on the bad case), and so does the late view read as the early one (19.6
+ps optimistic in output hold).
+
+The SDC views were read alone, each in a fresh session with only the hand-off netlist, the SPEF and
+the kit's and the macros' views, and compared with the flow's SDC on the same netlist. Every port's
+setup and hold slack agreed within 0.28 ps at SS and FF in both modes. The budgets count from one
+register clock pin a clock, which the file names with its arrival at each corner. No register
+arrives at the mean at every corner and at both early and late, so we chose the one whose
+differences spread least (0.28 ps at most) and moved each budget by the middle of that spread
+(0.67 ps for ``core_clk``, 10.65 ps for ``scan_clk``). A reference pin stays right at any corner
+and after the chip extracts again, where figures per corner would not.
 
 Timing through the SRAM macros rests on their typical-only Liberty views, which serve every
 corner. The flat timing derates their cell delays by 10% early and late, against 5% for the other

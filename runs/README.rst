@@ -7,8 +7,8 @@ fix and the figures before and after. WNS and TNS are at the SS corner with plac
 functional and shift modes in one scene each; before that, one flow SDC carried both. Timing
 through the SRAMs rests on their typical-only views with a 10% derate and is an estimate. Hold is
 with ideal clocks until the clock tree is built. ``signoff.csv`` holds the main figures of the
-latest whole run, written by ``signoff run --record`` (run ``closing-2``, and again, equal in every
-figure, by ``closing-3``), against which the sign-off's record check compares a run.
+latest whole run, written by ``signoff run --record`` (run ``release-1.0.1``; ``closing-2`` and
+``closing-3`` before it), against which the sign-off's record check compares a run.
 
 .. list-table::
    :header-rows: 1
@@ -238,3 +238,21 @@ figure, by ``closing-3``), against which the sign-off's record check compares a 
      - none
      - 0 router violations after pass 12, and after pass 3 of the repair's incremental route; DRC and LVS clean; SIGNOFF PASS, 29 checks (record written); every stage database equal to ``closing-2``'s
      - 11,180 cell area routed; hold buffers 3.37% of cell area
+   * - `rebuild-elsewhere <rebuild-elsewhere.rst>`_ (the placement stage alone on ``closing-3``'s global placement, 12 threads, one condition changed at a time)
+     - 6cb019c and 681df54; RTL 18044df
+     - placement
+     - equal to ``closing-3`` in every run (the placement reports and DEF do not move)
+     - equal
+     - not timed
+     - none
+     - ``place.odb`` moved with the size of the environment and the checkout's path, not with ASLR, cores or CPU features; with the fixed environment only the path's length moves it
+     - equal
+   * - `release-1.0.1 <release-1.0.1.rst>`_ (``make gds`` on a clean clone at 12 threads, views committed, then ``make signoff`` with ``--release`` in the same build)
+     - 681df54 through the GDS, 22b13e9 for views and the release verdict; RTL 18044df
+     - GDS, views and the release verdict
+     - +2.2 routed, extracted, after the ECO's swaps (-17.1 before them; +16.1 at global route)
+     - 0
+     - +4.9 at FF in func, +1.9 in shift
+     - none
+     - 0 router violations after pass 13 (30,154 after pass 0), and after pass 3 of the repair's incremental route; DRC and LVS clean; SIGNOFF PASS with --release, 30 checks; own clock-tree check passes: insertion 321.8 ps at SS
+     - 11,180.8 cell area routed; hold buffers 3.38% of cell area

@@ -23,6 +23,30 @@ databases, as given with the finding, equal ours up to global placement and diff
    * - ``place.odb``
      - bc75be24e9f0c3fafd810813c5671e77
      - 10c1f7849de66fb01dc853bf65fd46bf (same size)
+   * - ``cts_tree.odb``
+     - 995887d4cf663fc06550cc164f64592a
+     - e7a78430dbf99fa70955c2ee45c8cf9c
+   * - ``cts.odb``
+     - 30098fc09184461b751a2acefee605c1
+     - 64744d34a670174948e71661d3e938be
+   * - ``cts_shift.odb``
+     - 6b24005aef722efc41b0b06f41e1f105
+     - b2ebb6ce9236dc2baa86c1c8351be029
+   * - ``global_route.odb``
+     - 258dcc318cb7fd2e60f23878c85073f4
+     - cd18ca3b26f07a046c823b0c937f4e7d
+   * - ``route.odb``
+     - 5054443422ef14b0800091bad30bf254
+     - d442a5babe07e0bdc658ffdac9fd4e0e (140,339,399 bytes against 140,404,375)
+   * - ``route_fix.odb``
+     - 87239c280d75f6c0b36f0a04ee1e5804
+     - 6db2688113e4ab5b0ead9ca497dc0e85
+   * - ``route_eco.odb``
+     - 1a4e7ca03eb45c89316a8d994bda5632
+     - c59d63c263f249d6cb1bd9cba9a9caaf
+   * - ``final.odb``
+     - 7be330724a780454f1bf6997468e5f41
+     - 2eb6b7b3867b43244e5e9b99d32ba2bc (226,336,509 bytes against 226,400,548)
 
 So the placement stage (``flow/lib/place.tcl``: port buffers, ``repair_design``, legalization,
 ``repair_timing``, mirroring) is the first to move. Its log on the other machine was not available.
@@ -132,6 +156,13 @@ moving the checkout, so a rebuild that must equal the release is made from a che
 the same length as the release run's (``/work/octans-encap``, 18 characters). The checkout's name and
 the build folder are free.
 
-What was not tested: a rebuild on a second machine. Yosys and KLayout run outside the wrapper;
+The release run with the wrapper (``release-1.0.1``, ``runs/release-1.0.1.rst``) came out as the other
+machine's rebuild of release 1.0 had: 30,154 violations after the first detailed-route pass, 150 cells
+from the routed repair, databases of the same sizes from global route on, the same GDS size
+(150,058,266 bytes), the same clock-tree figures, and a netlist view equal byte for byte (SHA-256
+923c4a20...f2a6). Only the databases' MD5 sums differ. Both builds thus reach the same netlist; the other
+machine's layout itself was not available to compare.
+
+What was not tested: a rebuild on a second machine with the wrapper. Yosys and KLayout run outside the wrapper;
 synthesis, the floorplan and global placement were equal on both machines, and the GDS differs only
 in its date records from run to run.

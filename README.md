@@ -9,93 +9,142 @@ four 64x64 two-clock register files, a 1.0625 GHz core clock, and is signed off 
 
 ![Placed octans_encap: six SRAMs in three pairs at the west, the merge unit, ingress and inserter, and the four FIFO macros at the east](runs/octans_encap_placed.png)
 
-The placed design of run `closing-2` (commit cd487a0, RTL 18044df; the same placement as `closing-1`):
-the template store's three SRAM pairs on the west, then the merge unit (red), ingress (green, under the
-north frame pins) and inserter (purple), and the egress FIFO macros at the east with the tx output stage
-below them.
+The placed design of run `closing-2` (commit cd487a0, RTL 18044df; the same placement as `closing-1`, and
+cell for cell the placement of release 1.0.1): the template store's three SRAM pairs on the west, then the
+merge unit (red), ingress (green, under the north frame pins) and inserter (purple), and the egress FIFO
+macros at the east with the tx output stage below them.
 
 ![Routed octans_encap: signal layers M2 to M7 of the GDS](runs/octans_encap_routed.png)
 
-The routed signal layers of the same run's GDS (commit 5341961 from the routed repair on). The merge
-unit's M7 wire (olive) still marks the densest spot, just west of the middle; the route is clean.
-Run `closing-3`, the one-piece make of 48399d9 below, built the same placed and routed databases byte for
-byte, so both pictures are also its.
+The routed signal layers of release 1.0.1's GDS (run `release-1.0.1`, commit 681df54). The merge unit's M7
+wire (olive) still marks the densest spot, just west of the middle; the route is clean.
 
-**Signed off.** One `make signoff FLOW_THREADS=12 SIGNOFF_ARGS=--record` on a clean checkout of commit
-48399d9 (run `closing-3`, 205 minutes) gives **SIGNOFF PASS** (29 checks passed; `record` not
-applicable, since `--record` writes `runs/signoff.csv`), with `signoff/pending` empty, and every
-project check passes in the same make (`runs/closing-3.rst`). Every stage database of that run equals
-release 1.0's byte for byte (run `closing-2`, where `--release` gave SIGNOFF PASS with 30 checks, `record`
-among them). The table gives the specification's targets against the figures of `closing-3`; the
-sign-off's own figures are in `runs/signoff.csv`.
+**Signed off.** Release 1.0.1 (run `release-1.0.1`, `runs/release-1.0.1.rst`): `make gds` on a clean
+checkout of 681df54 at 12 threads, then the views of that build committed and `make signoff FLOW_THREADS=12
+SIGNOFF_ARGS=--release` in the same build at 22b13e9, which gives **SIGNOFF PASS** (30 checks passed, `rebuilt`
+and `record` among them), with `signoff/pending` empty and every project check passing in the same make.
+The table gives the specification's targets against the figures of `release-1.0.1`; the sign-off's own
+figures are in `runs/signoff.csv`.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| about 50,000 cells, `OPT_WORDS` 16 to 24 nearest it | 71,689 cells at 16 words (76,479 at 20, 80,063 at 24): `OPT_WORDS` = 16. 67,813 cells on the current RTL, with the windowed packer (75,021 before it), 36% above the plan; 78,691 placed cells in the final database | `opt-words`, 5aac172; `closing-3`, 48399d9 |
-| full-option packet, 64-byte inner frame under IPv6, at most 7 cycles at 16 option words | 7.00 cycles (16-word area, 198 bytes) | `closing-3` sign-off bench, 48399d9 |
-| MAC line rate 100% under saturation | 100.00% | `closing-3` sign-off bench, 48399d9 |
+| about 50,000 cells, `OPT_WORDS` 16 to 24 nearest it | 71,689 cells at 16 words (76,479 at 20, 80,063 at 24): `OPT_WORDS` = 16. 67,813 cells on the current RTL, with the windowed packer (75,021 before it), 36% above the plan; 78,694 placed cells in the final database | `opt-words`, 5aac172; `release-1.0.1`, 681df54 |
+| full-option packet, 64-byte inner frame under IPv6, at most 7 cycles at 16 option words | 7.00 cycles (16-word area, 198 bytes) | `release-1.0.1` sign-off bench, 22b13e9 |
+| MAC line rate 100% under saturation | 100.00% | `release-1.0.1` sign-off bench, 22b13e9 |
 | descriptor to option area ready, at most 10 core cycles | 9 cycles, asserted in every bench run | `scripts/bench_assertions.sh`, 80aec18 |
 | shift-state update in one cycle, no bubble between packets | no bubble: 7 cycles per 7-beat packet | bench `full_option`, bbbc713 |
-| setup at SS, 0.63 V, 100 C, 5% OCV | met: +0.9 ps at SS in func, routed and extracted, after the routed ECO's swaps (-13.0 ps on 6 endpoints before them; global route left +16.1 ps); +2.01 ns in shift | `closing-3`, 48399d9 |
-| hold at SS, TT and FF | met: +0.4 ps at FF in shift and +5.2 ps at FF in func, the worst corner; +12.7 and +24.0 ps in func at TT and SS | `closing-3`, 48399d9 |
-| insertion delay at most 350 ps, skew within 80 ps, core/cfg skew at crossings within 80 ps | met. Routed, extracted, every sink: core_clk 323.4 ps and 75.4 ps at SS, 264.2 and 65.2 at TT, 234.1 and 60.5 at FF; cfg_clk 298.8, 233.2 and 198.5 ps (skew at most 38.7); tx_clk 167.8, 131.4 and 112.5 ps (skew at most 43.6); core/cfg at 604 crossing registers 51.5, 54.9 and 58.6 ps. No register over 30 um from its leaf driver (27.5 um at most). Clock slew 45.7 ps (sign-off, at most 60) | `closing-3`, 48399d9 |
-| hold buffers under 8% of cell area | 3.37% of standard-cell area (3,697 buffers; macro pins 0.24, shift 1.87, north inputs 0.91, rest 0.36, against plan shares of 2.5, 3, 1 and 1) | `closing-3`, 48399d9 |
-| 16 scan chains within 10% | 16 chains of 749 to 750 flops, 2 lockup latches; the shift simulation passes on all 16 on the final netlist (1,006 shift cycles, 0 mismatches) | `closing-3`, 48399d9 |
-| SLVT at most 28% of cells | 11.1% of 78,686 cells on the final database (9.0% at synthesis) | `closing-3`, 48399d9 |
-| aspect ratio at least 3, long sides north and south | core 369.8 x 90.7 um, 4.08 | `closing-3`, 48399d9 |
-| starting utilization 48%, on an outline that does not grow | 47.7% of the placeable area at the floorplan, measured as the floorplan check measures it, on the fixed outline: die 378.432 x 99.360 um, 37,601.0 um2 (goal at most 37,601.1) | `closing-3`, 48399d9 |
-| signals on M1 to M7, supplies on M8 and M9 | met: no net above M7, supply straps on M9 only, and the routing check clean. Detailed route ended with no violation after pass 12 (30,579 after pass 0), and the routed repair's incremental route after its pass 3. Global route: no overflow | `closing-3`, 48399d9 |
-| static IR drop at most 3% per rail | 2.39% (16.7 mV) on the worse rail; an estimate, resting on the macros' stated power | `closing-3`, 48399d9 |
-| mutants: 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 (the two survivors argued in `tb/README.rst`) | `closing-3`, 48399d9 |
-| coverage 90% of lines and branches | 99.79% of lines, 99.70% of branches; in CI (`make bench-signoff`) | `closing-3`, 48399d9 |
-| DRC, LVS, antennas, power, sign-off in both modes at three corners | SIGNOFF PASS, 29 checks passed, among them lock, rebuilt (8 views equal), slack, clocks, electrical, routing, drc (no judged marker), lvs (no open, no short), power (84.8 mW at TT on the workload, an estimate), ir, sdc, constrained, exceptions and goals. Not applicable: antenna (no rules in the kit), frozen, levels, faults, and record (written by `--record`, equal to the committed file). `--release` on the equal build of `closing-2` at ae3f4be: SIGNOFF PASS, 30 checks, record among them | `closing-3`, 48399d9 |
+| setup at SS, 0.63 V, 100 C, 5% OCV | met: +2.2 ps at SS in func, routed and extracted, after the routed ECO's swaps (-17.1 ps on 6 endpoints before them; global route left +16.1 ps); +2.01 ns in shift | `release-1.0.1`, 681df54 |
+| hold at SS, TT and FF | met: +1.9 ps at FF in shift and +4.9 ps at FF in func, the worst corner; +12.2 and +23.4 ps in func at TT and SS | `release-1.0.1`, 681df54 |
+| insertion delay at most 350 ps, skew within 80 ps, core/cfg skew at crossings within 80 ps | met. Routed, extracted, every sink: core_clk 321.8 ps and 74.3 ps at SS, 262.9 and 64.5 at TT, 232.9 and 59.8 at FF; cfg_clk 298.6, 233.0 and 198.4 ps (skew at most 38.4); tx_clk 167.5, 131.1 and 112.2 ps (skew at most 43.8); core/cfg at 604 crossing registers 50.6, 54.2 and 58.1 ps. No register over 30 um from its leaf driver (27.5 um at most). Clock slew 47.4 ps (sign-off, at most 60) | `release-1.0.1`, 681df54 |
+| hold buffers under 8% of cell area | 3.38% of standard-cell area (3,700 buffers; macro pins 0.24, shift 1.87, north inputs 0.91, rest 0.36, against plan shares of 2.5, 3, 1 and 1) | `release-1.0.1`, 681df54 |
+| 16 scan chains within 10% | 16 chains of 749 to 750 flops, 2 lockup latches; the shift simulation passes on all 16 on the final netlist (1,006 shift cycles, 0 mismatches) | `release-1.0.1`, 681df54 |
+| SLVT at most 28% of cells | 11.1% of 78,689 cells on the final database (9.0% at synthesis) | `release-1.0.1`, 681df54 |
+| aspect ratio at least 3, long sides north and south | core 369.8 x 90.7 um, 4.08 | `release-1.0.1`, 681df54 |
+| starting utilization 48%, on an outline that does not grow | 47.7% of the placeable area at the floorplan, measured as the floorplan check measures it, on the fixed outline: die 378.432 x 99.360 um, 37,601.0 um2 (goal at most 37,601.1) | `release-1.0.1`, 681df54 |
+| signals on M1 to M7, supplies on M8 and M9 | met: no net above M7, supply straps on M9 only, and the routing check clean. Detailed route ended with no violation after pass 13 (30,154 after pass 0), and the routed repair's incremental route after its pass 3. Global route: no overflow | `release-1.0.1`, 681df54 |
+| static IR drop at most 3% per rail | 2.39% (16.7 mV) on the worse rail; an estimate, resting on the macros' stated power | `release-1.0.1`, 681df54 |
+| mutants: 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 (the two survivors argued in `tb/README.rst`) | `release-1.0.1`, 22b13e9 |
+| coverage 90% of lines and branches | 99.79% of lines, 99.70% of branches; in CI (`make bench-signoff`) | `release-1.0.1`, 22b13e9 |
+| DRC, LVS, antennas, power, sign-off in both modes at three corners | SIGNOFF PASS with `--release`, 30 checks passed, among them lock, rebuilt (11 views equal), record (19 figures within 2%), slack, clocks, electrical, routing, drc (no judged marker), lvs (no open, no short), power (84.8 mW at TT on the workload, an estimate), ir, sdc, constrained, exceptions and goals. Not applicable: antenna (no rules in the kit), frozen, levels, faults | `release-1.0.1`, 22b13e9 |
 
 Timing through the SRAMs rests on their typical-only Liberty views with a 10% derate, so every
 setup figure above is an estimate.
 
-## Release 1.0
+## Releases
 
-Release 1.0 of `octans_encap` is commit ae3f4be (tag `v1.0`), RTL 18044df, signed off by run `closing-2`
-(`runs/closing-2.rst`). The run was made at `FLOW_THREADS=12` with `build/` linked to an empty folder:
+The repository keeps branch `main` only, so each release is named by its commit.
 
-1. `make signoff FLOW_THREADS=12 SIGNOFF_ARGS=--record` on a clean clone of cd487a0, from synthesis to
-   the views and the verdict (SIGNOFF FAIL on routed hold at FF, three slew pins and the old views);
-2. the routed repair by new cells (5341961) pulled into that clone and the same make again in the same
-   build, which reran the routed repair and every stage after it and no stage before it (SIGNOFF FAIL on
-   `rebuilt` alone, since the committed views were the previous run's);
-3. the views and `runs/signoff.csv` of that build committed as ae3f4be, with `signoff/pending` empty, and
-   `make signoff FLOW_THREADS=12 SIGNOFF_ARGS=--release` in the same build, which rebuilt nothing:
-   **SIGNOFF PASS** (30 checks passed; not applicable: antenna, frozen, levels, faults), and every project
-   check passed.
+| release | commit | run | what changed |
+|---|---|---|---|
+| 1.0 | ae3f4be | `closing-2`, made again by `closing-3` (48399d9) | first release, RTL 18044df |
+| 1.0.1 | 22b13e9 | `release-1.0.1` | OpenROAD sessions in a fixed environment (a new routing of the same synthesis netlist and placement), Liberty views with 5% OCV as late and early views, SDC views that stand alone, checksums of every stage in the run record |
 
-The release was then made again in one piece: run `closing-3`, one `make signoff FLOW_THREADS=12
-SIGNOFF_ARGS=--record` on a clean clone of 48399d9, whose flow is ae3f4be's (the commits between change
-documents only), reached SIGNOFF PASS (29 checks; `record` not applicable under `--record`) with every
-project check passing (`runs/closing-3.rst`). Every stage database, the netlist and the sign-off figures
-equal `closing-2`'s; the GDS differs only in the date records that hold its time of writing.
+### Release 1.0.1
 
-Every target's figure from that run is in the table above. The hand-off views, from the same build:
+Release 1.0.1 of `octans_encap` is commit 22b13e9, RTL 18044df, signed off by run `release-1.0.1`
+(`runs/release-1.0.1.rst`), made at `FLOW_THREADS=12` in a checkout at `/work/octans-encap` with `build/`
+linked to an empty folder:
+
+1. `make gds FLOW_THREADS=12` on a clean clone of 681df54, from synthesis to the GDS (160 minutes);
+2. the view writers and checks of 9c4026a pulled into that clone, which change no stage's input, and
+   `make views FLOW_THREADS=12` in the same build; those views committed as 22b13e9;
+3. `make signoff FLOW_THREADS=12 SIGNOFF_ARGS=--release` in the same build at 22b13e9, which rebuilt no
+   stage: **SIGNOFF PASS** (30 checks passed; not applicable: antenna, frozen, levels, faults), and every
+   project check passed (43 minutes);
+4. `signoff run --record` on the same build, whose `runs/signoff.csv` was committed after the release.
+
+Release 1.0.1 changes no RTL and no constraint. A rebuild of release 1.0 on another machine of the same
+kind gave other databases from the placement stage on, and its views failed `rebuilt`: the placement
+repair's database moved with the size of the process environment and with the length of the checkout's
+path (`runs/rebuild-elsewhere.rst`, review row H2). Every OpenROAD session now runs in a fixed environment
+(`flow/lib/openroad.sh`), which changed the order in which the database holds its objects and so the
+routing from detailed route on. Release 1.0's views also carried no OCV and only the longest
+clock-to-output, and its SDC views sourced the sign-off command's installation (review row H1); the views
+of 1.0.1 fix both.
+
+Which stages repeat where:
+
+| stages | repeat |
+|---|---|
+| synthesis, floorplan, global placement | on any machine of this kind, from any checkout: equal on both machines for release 1.0, and equal again in 1.0.1 |
+| placement to the final database | at 12 threads, from a checkout whose path has 18 characters (as `/work/octans-encap`), in any environment, wherever `build/` points: shown on this machine (`runs/rebuild-elsewhere.rst`). Not yet shown on a second machine; no remaining dependence on the machine was found (CPU features, core count, load and address layout were tried) |
+| GDS | the same layout; the file differs in its date records |
+
+A rebuild of release 1.0 on the other machine gave, at commit 6cb019c: SIGNOFF FAIL on `rebuilt` alone,
+every project check passing, core_clk insertion 321.8 / 262.9 / 232.9 ps and skew 74.3 / 64.5 / 59.8 ps at
+SS / TT / FF, 3,700 hold buffers, and a netlist of 12,311,638 bytes (SHA-256 923c4a20…f2a6), which is release 1.0.1's
+netlist view byte for byte. Its stage databases differ from release 1.0's from placement on (`runs/rebuild-elsewhere.rst`). The stage databases of release 1.0.1, by MD5 and
+size, for telling its layout from a rebuild:
+
+| stage | MD5 | bytes |
+|---|---|---|
+| `synth.v` | 2d92f7f605ac3d7741a159f624ed501d | 9,187,008 |
+| `floorplan.odb` | 90d3669235925a79ebef4d8d3ffdde13 | 44,436,054 |
+| `global_place.odb` | b0788e3b30be745df16c180b4cd18d2d | 44,436,564 |
+| `place.odb` | 5cd44f582132e428ecf6afadcfa31dbf | 46,572,063 |
+| `cts_tree.odb` | 894ddd70828580d1a950e42f72270da1 | 47,242,264 |
+| `cts.odb` | 04384daae0b86b4af4856a2fb9690422 | 47,921,182 |
+| `cts_shift.odb` | ae7a864933c3d86935b289df97a17ece | 47,589,579 |
+| `global_route.odb` | 8249f3b60072010e3c4cfd960e823175 | 90,028,871 |
+| `route.odb` | e13ee08a0087340f96784766357ae9bc | 140,339,399 |
+| `route_fix.odb` | 92c666c2d2187ea67d3b41364fd5eaa5 | 140,642,219 |
+| `route_eco.odb` | 6264274e47a7916998078713f5098e42 | 140,642,359 |
+| `final.odb` | 00b02640fe22c7e951e39316f1249faf | 226,336,509 |
+
+`make stage-checksums` prints the same list for any build, and `make signoff` writes it to
+`build/flow/reports/stage_checksums.txt`. Release 1.0's (`closing-2`, `closing-3`) are listed in `runs/rebuild-elsewhere.rst`
+beside the other machine's rebuild.
+
+The hand-off views, from the same build:
 
 | view | where | from the release run |
 |---|---|---|
 | abstract LEF | `views/octans_encap.lef` | committed, equal to the rebuilt one |
-| Liberty at SS, TT, FF | `views/octans_encap_SS.lib`, `_TT.lib`, `_FF.lib` | committed, equal to the rebuilt ones |
-| SDC, func and shift | `views/octans_encap.func.sdc`, `views/octans_encap.shift.sdc` | committed |
+| Liberty, late and early at SS, TT, FF | `views/octans_encap_SS_late.lib`, `_SS_early.lib` and so on | committed, equal to the rebuilt ones |
+| SDC, func and shift | `views/octans_encap.func.sdc`, `views/octans_encap.shift.sdc` | committed, equal to the rebuilt ones |
 | scan chains | `views/octans_encap.scan_chains` | committed |
 | hold-repair report | `views/hold_repair.txt` | committed |
-| GDS | `build/flow/views/octans_encap.gds` | 150,085,306 bytes, SHA-256 7e355cf6005c4be5faccdb243b928437f4e112f71954223abe98b77cf0e708c7 (`closing-2`); ccc70f680c5da28b27c93403d94f90d014cc6d4d482afad6b9142e89dbc06646 in `closing-3`, whose GDS differs only in its BGNLIB and BGNSTR date records |
-| netlist | `build/flow/views/octans_encap.v` | 12,315,361 bytes, SHA-256 c13f3ce9e3af1c6c15264f903c000a985c658dd8a959a3d812906185113f2310 |
+| GDS | `build/flow/views/octans_encap.gds` | 150,058,266 bytes, SHA-256 9c04fd2cb48522da0321f66eccb6af3793d75386621154f65fee69fe9f9389f8; the date records change with each writing |
+| netlist | `build/flow/views/octans_encap.v` | 12,311,638 bytes, SHA-256 923c4a205fba8b065c5573697a1a7c5197fbece781fadafcec4b42f99ab9f2a6 |
 | parasitics | `build/flow/views/octans_encap.spef` | rebuilt by `make signoff` |
 
 `views/README.rst` says how each is written, and `doc/integration.rst` how to use them.
 
-Open: nothing is in `signoff/pending`. The weak points, all within their limits: setup at SS has 0.9 ps
-and shift hold at FF 0.4 ps left; core_clk skew at SS is 75.4 ps against 80, because the routed spine came
-out later in its western half than estimated (review row C6 in `doc/design_review.rst`), which is also why
-the routed repair by new cells was needed. Global route makes those detours: over the merge unit M2 and M4
-are full, and the spine, held to M5 to M7, goes round them although M6 has room; spine levels on rows of
-their own did not remove them (`runs/spine-route.rst`), and routing the spine before the signal nets is
-the fix still to make; the Liberty views carry no OCV (`doc/integration.rst`).
+Open: nothing is in `signoff/pending`. The weak points, all within their limits: setup at SS has 2.2 ps
+and shift hold at FF 1.9 ps left, and core_clk skew at SS is 74.3 ps against 80, because the routed spine
+comes out later in its western half than estimated (review row C6 in `doc/design_review.rst`), which is also
+why the routed repair by new cells is needed. Global route makes those detours: over the merge unit M2 and
+M4 are full, and the spine, held to M5 to M7, goes round them although M6 has room (`runs/spine-route.rst`);
+routing the spine before the signal nets is the fix still to make. The views' clock insertion attributes
+carry no OCV (`doc/integration.rst`), and the resets and scan ports keep arcs without OCV. A rebuild of
+1.0.1 on a second machine has not been made.
+
+### Release 1.0
+
+Release 1.0 is commit ae3f4be, RTL 18044df, signed off by run `closing-2` (`runs/closing-2.rst`) with
+`--release` (SIGNOFF PASS, 30 checks), and made again in one piece by run `closing-3`
+(`runs/closing-3.rst`), whose every stage database equals `closing-2`'s. Its views are the ones that
+review row H1 describes.
 
 ## RTL freeze
 
@@ -132,10 +181,12 @@ the placed database.
 Other targets: `make synth`, `make floorplan`, `make place` (through detailed placement),
 `make model` (regenerates `tests/cases`), `make cts`, `make global_route`, `make detail_route`,
 `make route_fix`, `make route_eco`, `make gds` and `make views` (the stages after placement), `make check-views` and `make check-views-bad`
-(the hand-off views' own checks, `doc/integration.rst`), and `make signoff` (everything to GDS and the whole
+(the hand-off views' own checks, `doc/integration.rst`), `make stage-checksums` (the MD5 and size of every stage's database in a build), and `make signoff` (everything to GDS and the whole
 sign-off run, which takes about three hours at `FLOW_THREADS=12` and needs about 32 GB in detailed route).
-`FLOW_THREADS` (8 by default) sets the threads of every OpenROAD session; a run repeats exactly only at the
-same thread count, so the release run states it.
+`FLOW_THREADS` (8 by default) sets the threads of every OpenROAD session. Every session runs in a fixed
+environment (`flow/lib/openroad.sh`), because OpenROAD's placement repair gave another database when only the
+size of the environment changed. A run repeats exactly at the same thread count from a checkout whose path has
+the same length, wherever `build/` points (`runs/rebuild-elsewhere.rst`), so the release run states both.
 `make signoff SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`, the figures that the sign-off's record
 check compares a later run with. Every stage's stamp hashes its inputs' content, so a second `make signoff`
 in the same build reruns only the stages whose inputs changed.
@@ -157,5 +208,5 @@ check), and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 | `flow/` | constraints by mode and the Tcl flow library |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `runs/` | the run table, run records and the layout pictures |
-| `views/` | the hand-off views of the closing run (LEF, Liberty, SDC, scan chains, hold repair) |
+| `views/` | the hand-off views of the release run (LEF, late and early Liberty, SDC, scan chains, hold repair) |
 | `scripts/` | the project's own checks |
