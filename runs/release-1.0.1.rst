@@ -16,7 +16,10 @@ The run was made in a clean clone at ``/work/octans-encap`` (a path of 18 charac
 3. ``make signoff FLOW_THREADS=12 SIGNOFF_ARGS=--release`` in the same build at 22b13e9: 43 minutes,
    exit status 0, with the sign-off command and every project check;
 4. ``signoff run signoff/octans_encap.toml --record`` in the same build, with its own output folder,
-   which wrote ``runs/signoff.csv`` from the same databases.
+   which wrote ``runs/signoff.csv`` from the same databases: SIGNOFF PASS, 29 checks (``record`` not
+   applicable under ``--record``), 25 minutes. Against release 1.0's file, setup slack went from 0.92
+   to 2.23 ps, hold slack from 0.41 to 1.90 ps, cell area from 11,180.5 to 11,180.8 um2 and wire
+   length from 681,665 to 681,698 um.
 
 Timing through the SRAMs, power and IR drop rest on the macros' typical-only views and stated
 powers, and are estimates.
