@@ -96,10 +96,11 @@ ci-flow: $(FLOW_BUILD)/global_place.odb
 check_inputs = for file in $(1); do test -f $$file || { echo "FAIL input: no $$file"; exit 1; }; done
 
 # On the placed database, which holds the starting utilization
+CHECK_FLOORPLAN_DB ?= $(FLOW_BUILD)/place.odb
 check-floorplan:
-	@$(call check_inputs,$(FLOW_BUILD)/place.odb)
-	CHECK_DB=$(FLOW_BUILD)/place.odb $(RUN_OPENROAD) scripts/check_floorplan.tcl 2>&1 \
-	  | tee $(FLOW_BUILD)/logs/check_floorplan.log | grep -E '^(FAIL|PASS|floorplan)'
+	@$(call check_inputs,$(CHECK_FLOORPLAN_DB))
+	CHECK_DB=$(CHECK_FLOORPLAN_DB) $(RUN_OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(FLOW_BUILD)/logs/check_floorplan.log | grep -E '^(FAIL|PASS|SKIP|floorplan)'
 
 # The floorplan check must fail on a known bad floorplan
 check-floorplan-bad:
@@ -138,5 +139,8 @@ include verify.mk
 # Stages after placement, from build/flow/place.odb
 -include flow/back.mk
 include flow/views.mk
+
+# Functional ECOs on the release's final database
+include eco/eco.mk
 
 FORCE:

@@ -413,3 +413,74 @@ Faults found in the release's hand-off: what a chip team receives and how it reb
      - ``runs/rebuild-elsewhere.rst``: with the wrapper, two placement runs that differ only in a
        6,000-byte variable give the same database, three checkouts at paths of equal length give
        the same database, and one at a longer path does not
+
+Release 1.1: descriptor framing
+-------------------------------
+
+Release 1.0 counts two descriptor beats and ignores ``desc_tlast``. The change to descriptors
+delimited by ``desc_tlast`` is made as a functional ECO on release 1.0's final database
+(``eco/desc_framing``), and its plan was worked through the RTL, the floorplan and the release's
+view checks before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 32 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run that covers it
+   * - E1
+     - With beats counted, a one-beat descriptor (``desc_tlast`` 1 on beat 0) leaves its source
+       granted. The arbiter holds the grant until a second beat is accepted, so the other source's
+       descriptor is never accepted and neither source's frames move until the next descriptor beat
+       or a core reset.
+     - critical
+     - Descriptors are delimited by ``desc_tlast`` (``rtl/octans_desc_framing.sv`` in the patch). A
+       held beat 0 with ``desc_tlast`` 1 is accepted alone at its grant with ``desc_tready`` low,
+       and its frame is inconsistent (rule 7 of ``doc/interface.rst`` in the patch).
+     - Patched bench: one-beat descriptors from each source in ``directed``, ``random_1`` and
+       ``random_2``, with the other source busy and as a source's last descriptor, every later frame
+       against the model. Release 1.0's ingress fails these runs
+   * - E2
+     - With beats counted, a four-beat descriptor is marked once and then pairs beats 2 and 3 as a
+       well-formed descriptor, so every later frame of that source leaves with the previous
+       frame's descriptor and ``tx_axis_tuser`` 0. A three-beat descriptor marks every later frame
+       of its source and ends in the stall of E1.
+     - critical
+     - After a beat 1 with ``desc_tlast`` 0 the source's beats up to and including the next one
+       with ``desc_tlast`` 1 are taken and discarded, and the frame is inconsistent.
+     - Patched bench: three-, four- and longer descriptors from both sources in the same runs,
+       followed by good descriptors with both sources busy, each frame against the model, and core
+       resets inside a descriptor and inside a discard in ``reset_core``
+   * - E3
+     - Both ``desc_tlast`` ports have no load and so no port buffer in release 1.0. Logic copied
+       from the patched netlist would hang on the pin, and the sign-off's electrical check fails on
+       an unbuffered switching port.
+     - major
+     - The ECO buffers both ports with the release's port buffer (BUFx2 in LVT) at the pin before
+       the hold repair.
+     - The ECO's sign-off ``electrical`` and ``slack``, and the pins' capacitance in the ECO's
+       Liberty views (``runs/release-1.1.rst``)
+   * - E4
+     - Carrying the mark as a new bit through the merge unit's pipeline or the option queue adds
+       registers in the most crowded region, and a bit at the low end of the queue entry renames
+       every register of both 810-bit entries, which breaks the ECO's register matching. The plan's
+       "at most two registers" and "in the ingress under the descriptor pins" did not match the RTL
+       or the floorplan.
+     - minor
+     - One register per source for beat 0's ``desc_tlast`` and one for the discard state. The mark
+       forces the descriptor's ``ip_version`` to 0 at the ingress output, which rule 1 already
+       treats as inconsistent. New cells go beside their neighbours, with every other cell locked.
+     - The ECO's report: registers added by name, cells added, and the routed length and layers of
+       the two port nets (``runs/release-1.1.rst``)
+   * - E5
+     - Dropping the ``desc_tlast`` pins from the view checks' untimed list fails release 1.0's own
+       view checks, which ``make signoff`` still runs, and leaving them on it keeps the new arcs out
+       of the port-timing comparison.
+     - minor
+     - The ECO's views are checked in a view-check run of their own (``make eco-checks``), with their
+       own folder and an untimed list without ``desc_tlast``. Release 1.0's checks stay as released.
+     - ``make check-views`` on the release's views and on the ECO's, each passing
+       (``runs/release-1.1.rst``)

@@ -40,10 +40,15 @@ Neighbours
        no descriptor in flight uses. It writes a spare index and then points its descriptors
        there.
 
-A descriptor is exactly two beats. The engine counts the beats and does not read
-``desc_tlast``, so a source that sends a descriptor of one or three beats pairs every later
-descriptor with the wrong beats. The source still drives ``desc_tlast`` as the interface
-specification gives it (0 on beat 0, 1 on beat 1).
+In release 1.0 a descriptor is exactly two beats. The engine counts the beats and does not read
+``desc_tlast``, so a source that sends a descriptor of one beat stalls both sources, and one of
+three or more beats pairs every later descriptor of that source with the wrong beats. The source
+still drives ``desc_tlast`` as the interface specification gives it (0 on beat 0, 1 on beat 1).
+
+In release 1.1 descriptors are delimited by ``desc_tlast``. A descriptor of one beat, or of three
+or more, costs only its own frame, which leaves with ``tx_axis_tuser`` and counts in its source's
+error counter. The next descriptor and its frame are handled as usual. A source should still send
+two beats, since the framing rule only limits the damage of a wrong descriptor.
 
 A source that is not reset with the core would go on sending the rest of a frame that the
 engine has already forgotten, and those beats would be paired with the next descriptor. The

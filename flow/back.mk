@@ -204,6 +204,7 @@ stage-checksums:
 	  echo "$$(md5sum < $$file | cut -c1-32) $$(sha256sum < $$file | cut -c1-64) $$(stat -c %s $$file) $$file"; \
 	done | tee reports/stage_checksums.txt
 
+# The release first, then each functional ECO on its final database
 signoff: views
 	@$(MAKE) --no-print-directory -o $(FLOW_BUILD)/final.odb stage-checksums
 	@status=0; signoff run signoff/$(FLOW_BLOCK).toml $(SIGNOFF_ARGS) || status=1; \
@@ -212,6 +213,10 @@ signoff: views
 	  echo "=== $$target"; \
 	  $(MAKE) --no-print-directory -k -o $(FLOW_BUILD)/final.odb $$target SCAN_DB=$(FLOW_BUILD)/final.odb \
 	    || { echo "FAILED: $$target"; status=1; }; \
-	done; exit $$status
+	done; \
+	echo "=== eco-signoff"; \
+	$(MAKE) --no-print-directory -o $(FLOW_BUILD)/final.odb -o $(FLOW_BUILD)/final.v eco-signoff \
+	  || { echo "FAILED: eco-signoff"; status=1; }; \
+	exit $$status
 
 endif

@@ -139,7 +139,12 @@ for {set row 0} {$row < $rows} {incr row} {
   }
   set free [expr {$free + ($core_width - $covered) * $step}]
 }
-if {$free <= 0} {
+# A database after the release's placement (an ECO's) keeps the release's starting utilization, which its own
+# check measured on the placed database, so the band is not applied to it and the skip is printed
+if {[info exists ::env(CHECK_UTILIZATION_SKIP)]} {
+  puts "SKIP utilization: $::env(CHECK_UTILIZATION_SKIP)"
+  puts [format "floorplan: cells %.1f um2, placeable %.1f um2" $cell_area $free]
+} elseif {$free <= 0} {
   fail utilization "no placeable area"
 } else {
   set utilization [expr {100.0 * $cell_area / $free}]
