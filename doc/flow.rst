@@ -285,3 +285,57 @@ nothing before them. ``make check-views-bad`` runs each on its bad case in
 ``make signoff`` builds all of that from a clean checkout and then runs ``signoff run`` and the
 project's own checks: clock insertion and skew, hold-buffer share, SLVT share, the floorplan and
 scan checks and the shift simulation on the final database, and the four-state simulation.
+
+Functional ECO
+--------------
+
+A change to a released design is made as a functional ECO on the release's final database, so that
+the release's RTL, flow and databases stay as they are and ``make signoff`` still rebuilds the
+release byte for byte. Release 1.1 (descriptors delimited by ``desc_tlast``) is the first. Its RTL,
+model, bench, cases and interface specification are one patch, ``eco/desc_framing/desc_framing.patch``,
+which ``make eco-source`` applies to a copy of the release sources in ``build/eco/desc_framing/src``.
+``scripts/eco_design.py`` writes a ``design.json`` for that copy whose paths count from the project's
+root and whose bench runs read the copy's cases (``+cases=DIR``). ``eco/eco.mk`` drives the rest:
+
+#. ``make eco-synth``: the patched RTL through the release's own synthesis script.
+#. ``flow/lib/eco_cones.py`` takes the points in ``eco/desc_framing/points.toml`` and copies the fan-in
+   cone of each from the patched netlist. A point is an output or a register whose logic changed, or an
+   input whose loads move to a new net. A cone is copied inside the changed unit only
+   (``u_ingress``) and ends at a register, an input port or a named net that enters the unit
+   (``core_rst_n_logic``). Registers are matched by name, gates are not. The new module
+   ``octans_desc_framing`` keeps its boundary through synthesis, so its output ``framed_valid`` is a
+   net of its own and every load of the source's ``desc_tvalid`` moves onto it. The registers of the
+   patched netlist that the release lacks are new.
+#. ``flow/lib/functional_eco.tcl``, step ``netlist``, on a copy of ``build/flow/final.odb``: fill
+   removed, the ``desc_tlast`` ports buffered at the pin with the release's port buffer (BUFx2 in LVT),
+   the copies and new registers (as their scan twins) created and connected, the points' old loads
+   moved, and every gate left driving nothing removed, up its cone. New cells start at the mean place
+   of their neighbours and are legalized with every other cell locked. Each new register takes the
+   clock and scan enable of the nearest release register on the same clock in the changed unit and
+   goes into that register's scan chain just ahead of it.
+#. Step ``repair_func``: slew repair and hold repair at FF in func, with the release's extracted
+   parasitics and wire-load estimates on the changed nets, at a hold margin of 3 ps, below the
+   release's worst hold slack (+4.9 ps), so that only paths the ECO made or changed are repaired.
+#. Step ``route``: hold repair at FF in shift at a margin of 1 ps (the release's worst is +1.9 ps),
+   then one incremental route of every net whose pins changed in the ECO, with all other wires kept.
+   The detailed router passes over the whole block on every iteration, as it does for the routed
+   repair, so the ECO routes once.
+#. ``make eco-final``, ``eco-gds`` and ``eco-views``: the release's fill, timing, GDS and view scripts
+   on the ECO's database, in ``build/eco/desc_framing/flow``.
+
+The ECO's own targets are goals in ``signoff/octans_encap_desc_framing.toml``, derived from the patched
+netlist's cones before the ECO runs. The cones give 73 gates to copy, 4 new registers and 36 leaves, and
+the two ``desc_tlast`` ports need a buffer each, so 79 cells are added by plan. The ECO makes or changes
+new paths to 17 endpoints (the 4 new registers' data and scan inputs, the 4 ``ip_version`` registers of
+the merge unit, the two ``desc_tready`` outputs and the 3 scan inputs after the new registers), and we
+allow up to 2 hold cells for each, so at most 113 cells are added. The release gates that the copies
+replace are no more than the copies (73). A cone leaf's driver gains loads and may be resized once by
+slew repair (36). No cell of the release moves, and at most two nets are routed again for each added
+cell (226).
+
+``make eco-signoff`` runs ``signoff`` on that configuration and the project's checks on the ECO's
+database (``make eco-checks``): clock tree, hold buffers by class, SLVT, the floorplan check (whose
+utilization band belongs to the placed database and is skipped with its reason printed), the scan
+rules and the shift simulation through every chain, the view checks in a run of their own with the ECO's
+untimed list, and the four-state simulation of the patched RTL. ``make signoff`` runs it after the
+release's.

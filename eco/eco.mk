@@ -13,6 +13,8 @@ ECO_CONFIG := signoff/octans_encap_$(ECO_NAME).toml
 ECO_SIGNOFF := build/signoff/eco_$(ECO_NAME)
 ECO_PATCHED := rtl model tb tests doc/interface.rst scripts/four_state.sh scripts/bench_assertions.sh design.json
 ECO_STEPS := netlist repair_func route
+# The new input ports' nets, at the pin and behind the port buffer
+ECO_PORT_NETS := fp_desc_tlast fp_desc_tlast_buffered xp_desc_tlast xp_desc_tlast_buffered
 ECO_ENV = FLOW_BUILD=$(ECO_FLOW) FLOW_ECO_SETTINGS=$(ECO_DIR)/eco.tcl FLOW_ECO_START=$(FLOW_BUILD)/final.odb \
   FLOW_ECO_CONES=$(ECO_FLOW)/eco_cones.tcl FLOW_ECO_SPEF=$(FLOW_BUILD)/final.spef
 # The ECO's views time desc_tlast, which the release's views leave out
@@ -81,13 +83,23 @@ $(ECO_FLOW)/route_eco.odb: $(ECO_STAMPS)/eco.hash
 # Fill, final database and the routed timing, then the GDS, by the release's own scripts
 eco-final: $(ECO_FLOW)/final.odb
 
-$(ECO_FLOW)/final.odb: $(ECO_FLOW)/route_eco.odb
+$(ECO_STAMPS)/final.hash: $(ECO_FLOW)/route_eco.odb FORCE
+	@$(STAMP) $@ $< flow/lib/finish.tcl flow/lib/final_timing.tcl flow/lib/eco_report.tcl flow/lib/eco_wires.py \
+	  $(BACK_SESSION)
+
+$(ECO_FLOW)/final.odb: $(ECO_STAMPS)/final.hash
 	FLOW_BUILD=$(ECO_FLOW) $(RUN_OPENROAD) flow/lib/finish.tcl 2>&1 | tee $(ECO_FLOW)/logs/finish.log > /dev/null
 	@for corner in $(CORNERS); do for mode in func shift; do \
 	  FLOW_BUILD=$(ECO_FLOW) FINAL_CORNER=$$corner FINAL_MODE=$$mode $(RUN_OPENROAD) flow/lib/final_timing.tcl 2>&1 \
 	    | tee $(ECO_FLOW)/logs/final_timing_$${mode}_$$corner.log > /dev/null || exit 1; \
 	done; done
+	@for corner in $(CORNERS); do for mode in func shift; do \
+	  FLOW_BUILD=$(ECO_FLOW) FINAL_CORNER=$$corner FINAL_MODE=$$mode $(RUN_OPENROAD) flow/lib/eco_report.tcl 2>&1 \
+	    | tee $(ECO_FLOW)/logs/eco_paths_$${mode}_$$corner.log > /dev/null || exit 1; \
+	done; done
+	python3 flow/lib/eco_wires.py $(ECO_FLOW)/final.def $(ECO_PORT_NETS) | tee $(ECO_FLOW)/reports/eco_wires.txt
 	@cat $(ECO_FLOW)/reports/final_timing_*.txt | grep -v '^ *$$' | head -40
+	@grep -h '^worst' $(ECO_FLOW)/reports/eco_paths_*.txt
 
 eco-gds: $(ECO_FLOW)/final.gds
 

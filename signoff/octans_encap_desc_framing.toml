@@ -15,7 +15,6 @@ gds = "build/eco/desc_framing/flow/final.gds"
 # - u_ingress.c2116_ to c2136_ selected ip_version from the two head buffers and c2578_ and c2580_ drove
 #   desc_tready; the ECO's copies from the patched netlist replace them, and these were left driving nothing
 # - the four new registers (discard and head_last of each source) are new sinks of the core clock tree
-# - the fill is removed before the new cells are placed and placed again after routing
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -23,15 +22,15 @@ except = ["u_ingress.c2116_", "u_ingress.c2117_", "u_ingress.c2118_", "u_ingress
   "u_ingress.c2121_", "u_ingress.c2122_", "u_ingress.c2123_", "u_ingress.c2124_", "u_ingress.c2125_",
   "u_ingress.c2127_", "u_ingress.c2128_", "u_ingress.c2129_", "u_ingress.c2130_", "u_ingress.c2131_",
   "u_ingress.c2132_", "u_ingress.c2133_", "u_ingress.c2134_", "u_ingress.c2135_", "u_ingress.c2136_",
-  "u_ingress.c2578_", "u_ingress.c2580_", "u_ingress.g_desc*.u_framing.*", "FILLER_*"]
-reason = "gates of the release that the ECO's copies replace, the ECO's new registers on the core clock tree, and the fill, which is placed again"
+  "u_ingress.c2578_", "u_ingress.c2580_", "u_ingress.g_desc*.u_framing.*"]
+reason = "gates of the release that the ECO's copies replace, and the ECO's new registers on the core clock tree"
 
 # The ECO's own targets, from the patched netlist's cones before the ECO runs (doc/flow.rst, Functional ECO):
 # 79 cells from the cones (73 copied gates, 4 registers, 2 port buffers) and up to 2 hold cells on each of
-# the 16 endpoints whose paths the ECO makes or changes
+# the 17 endpoints of new paths
 [[goal]]
 figure = "cells_added"
-max = 111
+max = 113
 
 # The release's gates that the copies replace are no more than the copies
 [[goal]]
@@ -51,7 +50,7 @@ max = 0
 # The nets of the added cells, at most two for each
 [[goal]]
 figure = "nets_rerouted"
-max = 222
+max = 226
 
 [[mode]]
 name = "func"

@@ -144,12 +144,13 @@ if {$step eq "netlist"} {
     lappend new_registers [list $inst $reference $twins]
   }
 
-  # Copied cells, each driving a net of its own
+  # Copied cells, each driving a net of its own, named after the cell and pin since Verilog keeps cell and
+  # net names apart
   foreach entry $eco_copied {
     lassign $entry name master pin
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
     if {$inst eq "NULL"} { error "cannot create $name ($master)" }
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_[string tolower $pin]]
     [$inst findITerm $pin] connect $net
     dict set copy_nets $name $net
     dict set added $name 1
