@@ -174,15 +174,20 @@ The test command, which CI runs on every landing:
     make test
 
 It runs the model's self-test, checks that the committed cases are the generator's, the reset
-fan-out and four-state checks, `signoff run --only lock,design,bench,mutants,coverage`, the flow through
-global placement with its constraint checks and the floorplan check, and `signoff run --early` on
-the placed database.
+fan-out and four-state checks, `signoff run --only lock,design,bench,mutants,coverage`, the same model,
+cases and `signoff run --only lock,design,bench` for release 1.1's patched copy (`make eco-model-test`,
+`make eco-bench`), the flow through global placement with its constraint checks and the floorplan check,
+and `signoff run --early` on the placed database.
 
 Other targets: `make synth`, `make floorplan`, `make place` (through detailed placement),
 `make model` (regenerates `tests/cases`), `make cts`, `make global_route`, `make detail_route`,
 `make route_fix`, `make route_eco`, `make gds` and `make views` (the stages after placement), `make check-views` and `make check-views-bad`
-(the hand-off views' own checks, `doc/integration.rst`), `make stage-checksums` (the MD5 and size of every stage's database in a build), and `make signoff` (everything to GDS and the whole
-sign-off run, which takes about three hours at `FLOW_THREADS=12` and needs about 32 GB in detailed route).
+(the hand-off views' own checks, `doc/integration.rst`), `make stage-checksums` (the MD5 and size of every stage's database in a build),
+`make eco`, `make eco-final`, `make eco-gds`, `make eco-views`, `make eco-checks` and `make eco-signoff` (release 1.1's
+functional ECO on the release's final database, `doc/flow.rst`), and `make signoff` (everything to GDS and the whole
+sign-off run of the release and then of the ECO, which takes about six hours at `FLOW_THREADS=12` and needs about 32 GB
+in detailed route). Give every make in one build the same `FLOW_THREADS`: the thread count is an input of every
+stage, so another count rebuilds the release from the floorplan on.
 `FLOW_THREADS` (8 by default) sets the threads of every OpenROAD session. Every session runs in a fixed
 environment (`flow/lib/openroad.sh`), because OpenROAD's placement repair gave another database when only the
 size of the environment changed. A run repeats exactly at the same thread count from a checkout whose path has
