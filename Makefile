@@ -38,6 +38,9 @@ all: place
 # Flow: synthesis through detailed placement
 # ---------------------------------------------------------------------------
 
+# A make that the ECO starts on its own folder (ECO_SUBMAKE) keeps only the views and checks, so that no stage
+# of the release is built there
+ifndef ECO_SUBMAKE
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
 global_place: $(FLOW_BUILD)/global_place.odb
@@ -72,6 +75,8 @@ $(STAMPS)/place.hash: $(FLOW_BUILD)/global_place.odb FORCE
 $(FLOW_BUILD)/place.odb: $(STAMPS)/place.hash
 	$(RUN_OPENROAD) flow/lib/place.tcl 2>&1 | tee $(FLOW_BUILD)/logs/place.log > /dev/null
 	@head -8 $(FLOW_BUILD)/reports/place_timing.txt
+
+endif
 
 # ---------------------------------------------------------------------------
 # Flow checks for CI

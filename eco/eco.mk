@@ -3,6 +3,8 @@
 ifndef ECO_MK
 ECO_MK := eco/eco.mk
 
+# The release's build; the ECO's own makes set FLOW_BUILD to the ECO's folder and pass this on
+ECO_RELEASE ?= $(FLOW_BUILD)
 ECO_NAME := desc_framing
 ECO_DIR := eco/$(ECO_NAME)
 ECO_BUILD := build/eco/$(ECO_NAME)
@@ -15,13 +17,13 @@ ECO_PATCHED := rtl model tb tests doc/interface.rst scripts/four_state.sh script
 ECO_STEPS := netlist repair_func route
 # The new input ports' nets, at the pin and behind the port buffer
 ECO_PORT_NETS := fp_desc_tlast fp_desc_tlast_buffered xp_desc_tlast xp_desc_tlast_buffered
-ECO_ENV = FLOW_BUILD=$(ECO_FLOW) FLOW_ECO_SETTINGS=$(ECO_DIR)/eco.tcl FLOW_ECO_START=$(FLOW_BUILD)/final.odb \
-  FLOW_ECO_CONES=$(ECO_FLOW)/eco_cones.tcl FLOW_ECO_SPEF=$(FLOW_BUILD)/final.spef
+ECO_ENV = FLOW_BUILD=$(ECO_FLOW) FLOW_ECO_SETTINGS=$(ECO_DIR)/eco.tcl FLOW_ECO_START=$(ECO_RELEASE)/final.odb \
+  FLOW_ECO_CONES=$(ECO_FLOW)/eco_cones.tcl FLOW_ECO_SPEF=$(ECO_RELEASE)/final.spef
 # The ECO's views time desc_tlast, which the release's views leave out
 ECO_VIEW_UNTIMED := scan_clk test_mode scan_en axil_araddr[0] axil_araddr[1] axil_awaddr[0] axil_awaddr[1] \
   axil_bresp[0] axil_rresp[0]
-ECO_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) FLOW_RTL='$(ECO_RTL)' VIEW_UNTIMED='$(ECO_VIEW_UNTIMED)' \
-  SCAN_BUILD=$(ECO_BUILD)/scan
+ECO_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 FLOW_BUILD=$(ECO_FLOW) ECO_RELEASE=$(ECO_RELEASE) FLOW_RTL='$(ECO_RTL)' \
+  VIEW_UNTIMED='$(ECO_VIEW_UNTIMED)' SCAN_BUILD=$(ECO_BUILD)/scan -o $(ECO_RELEASE)/final.odb -o $(ECO_RELEASE)/final.v
 
 .PHONY: eco-source eco-synth eco eco-final eco-gds eco-views eco-model-test eco-bench eco-bench-signoff eco-checks \
   eco-stage-checksums eco-signoff
@@ -58,8 +60,8 @@ $(ECO_FLOW)/synth.v: $(ECO_STAMPS)/synth.hash
 	FLOW_BUILD=$(ECO_FLOW) FLOW_RTL='$(ECO_RTL)' $(YOSYS) -c flow/lib/synth.tcl -l $(ECO_FLOW)/logs/synth.log > /dev/null
 	@tail -2 $(ECO_FLOW)/reports/synth_units.txt
 
-$(ECO_FLOW)/eco_cones.tcl: $(ECO_FLOW)/synth.v $(FLOW_BUILD)/final.v $(ECO_DIR)/points.toml flow/lib/eco_cones.py
-	python3 flow/lib/eco_cones.py --patched $(ECO_FLOW)/synth.v --release $(FLOW_BUILD)/final.v \
+$(ECO_FLOW)/eco_cones.tcl: $(ECO_FLOW)/synth.v $(ECO_RELEASE)/final.v $(ECO_DIR)/points.toml flow/lib/eco_cones.py
+	python3 flow/lib/eco_cones.py --patched $(ECO_FLOW)/synth.v --release $(ECO_RELEASE)/final.v \
 	  --points $(ECO_DIR)/points.toml --out $@.tmp \
 	  --lef $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  | tee $(ECO_FLOW)/reports/eco_cones.txt
@@ -67,8 +69,8 @@ $(ECO_FLOW)/eco_cones.tcl: $(ECO_FLOW)/synth.v $(FLOW_BUILD)/final.v $(ECO_DIR)/
 
 eco: $(ECO_FLOW)/route_eco.odb
 
-$(ECO_STAMPS)/eco.hash: $(ECO_FLOW)/eco_cones.tcl $(FLOW_BUILD)/final.odb FORCE
-	@$(STAMP) $@ $^ $(FLOW_BUILD)/final.spef flow/lib/functional_eco.tcl $(ECO_DIR)/eco.tcl $(BACK_SESSION)
+$(ECO_STAMPS)/eco.hash: $(ECO_FLOW)/eco_cones.tcl $(ECO_RELEASE)/final.odb FORCE
+	@$(STAMP) $@ $^ $(ECO_RELEASE)/final.spef flow/lib/functional_eco.tcl $(ECO_DIR)/eco.tcl $(BACK_SESSION)
 
 $(ECO_FLOW)/route_eco.odb: $(ECO_STAMPS)/eco.hash
 	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
@@ -111,7 +113,7 @@ $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.odb flow/lib/stream_gds.py
 
 # The release's view writer on the ECO's database, with the patched RTL's ports
 eco-views: $(ECO_FLOW)/final.gds
-	$(ECO_MAKE) -o $(ECO_FLOW)/final.odb -o $(ECO_FLOW)/final.gds views
+	$(ECO_MAKE) views
 
 # ---------------------------------------------------------------------------
 # Checks of the ECO: bench, mutants and coverage of the patched RTL, then the project's checks on its layout

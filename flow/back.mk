@@ -11,6 +11,7 @@ CORNERS := SS TT FF
 .PHONY: cts global_route detail_route route_fix route_eco final gds routed-picture views check-clock-tree check-hold-buffers check-slvt \
   check-back check-back-bad signoff stage-checksums
 
+ifndef ECO_SUBMAKE
 cts: $(FLOW_BUILD)/cts.odb
 global_route: $(FLOW_BUILD)/global_route.odb
 detail_route: $(FLOW_BUILD)/route.odb
@@ -102,6 +103,8 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/lib/stream_gds.py
 routed-picture: $(FLOW_BUILD)/final.gds flow/lib/routed_picture.py
 	$(KLAYOUT) -zz -r flow/lib/routed_picture.py -rd gds=$< -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 	  -rd image=runs/$(FLOW_BLOCK)_routed.png
+
+endif
 
 # ---------------------------------------------------------------------------
 # Hand-off views

@@ -122,3 +122,24 @@ what = "unread_input"
 names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
 reason = "every register is a 32-bit word, so the two byte-address bits are not decoded"
 
+
+# Hand-off views of release 1.1, compared with each rebuild
+[[rebuilt]]
+committed = "views/desc_framing/octans_encap.lef"
+built = "build/eco/desc_framing/flow/views/octans_encap.lef"
+
+[[rebuilt]]
+committed = "views/desc_framing/octans_encap_*.lib"
+built = "build/eco/desc_framing/flow/views/octans_encap_*.lib"
+
+[[rebuilt]]
+committed = "views/desc_framing/octans_encap.*.sdc"
+built = "build/eco/desc_framing/flow/views/octans_encap.*.sdc"
+
+[[rebuilt]]
+committed = "views/desc_framing/octans_encap.scan_chains"
+built = "build/eco/desc_framing/flow/views/octans_encap.scan_chains"
+
+[[rebuilt]]
+committed = "views/desc_framing/hold_repair.txt"
+built = "build/eco/desc_framing/flow/views/hold_repair.txt"
