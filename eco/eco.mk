@@ -134,7 +134,7 @@ eco-bench-signoff: $(ECO_BUILD)/design.json
 
 # The checks read the ECO's database as it stands. The floorplan check's utilization band is the starting
 # utilization at placement, which the release's own check measures; the ECO has no placement stage.
-ECO_UTILIZATION_SKIP := the ECO adds cells to the release's routed layout; the starting utilization is the release's, checked on its placed database
+ECO_UTILIZATION_SKIP := the ECO adds cells to the routed layout of the release, whose own check measured the starting utilization on its placed database
 eco-checks: $(ECO_BUILD)/design.json
 	@status=0; rm -f $(ECO_BUILD)/scan/final.odb; \
 	for target in check-back check-floorplan check-scan check-views; do \

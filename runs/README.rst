@@ -8,7 +8,8 @@ functional and shift modes in one scene each; before that, one flow SDC carried 
 through the SRAMs rests on their typical-only views with a 10% derate and is an estimate. Hold is
 with ideal clocks until the clock tree is built. ``signoff.csv`` holds the main figures of the
 latest whole run, written by ``signoff run --record`` (run ``release-1.0.1``; ``closing-2`` and
-``closing-3`` before it), against which the sign-off's record check compares a run.
+``closing-3`` before it), against which the sign-off's record check compares a run. Its rows named
+``octans_encap_desc_framing`` are release 1.1's ECO configuration, from run ``release-1.1``.
 
 .. list-table::
    :header-rows: 1
@@ -256,3 +257,12 @@ latest whole run, written by ``signoff run --record`` (run ``release-1.0.1``; ``
      - none
      - 0 router violations after pass 13 (30,154 after pass 0), and after pass 3 of the repair's incremental route; DRC and LVS clean; SIGNOFF PASS with --release, 30 checks; own clock-tree check passes: insertion 321.8 ps at SS
      - 11,180.8 cell area routed; hold buffers 3.38% of cell area
+   * - `release-1.1 <release-1.1.rst>`_ (the descriptor framing ECO on release 1.0.1's final database, at 12 threads, then its sign-off with ``--record``)
+     - ECO at 7c1a2e5 to the route, views and verdict at the landing commit; RTL 18044df with ``eco/desc_framing/desc_framing.patch``
+     - ECO database, GDS, views and the ECO's verdict
+     - +0.5 routed, extracted (+2.2 in release 1.0.1; the ECO's own paths +29.3)
+     - 0
+     - +2.7 at FF in func, +1.8 in shift
+     - none
+     - 0 router violations after pass 3 of the ECO's incremental route (319 after pass 0); 81 cells added, 22 removed, 130 nets routed again
+     - 11,186.3 cell area routed; hold buffers 3.38% of cell area

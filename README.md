@@ -24,7 +24,9 @@ checkout of 681df54 at 12 threads, then the views of that build committed and `m
 SIGNOFF_ARGS=--release` in the same build at 22b13e9, which gives **SIGNOFF PASS** (30 checks passed, `rebuilt`
 and `record` among them), with `signoff/pending` empty and every project check passing in the same make.
 The table gives the specification's targets against the figures of `release-1.0.1`; the sign-off's own
-figures are in `runs/signoff.csv`.
+figures are in `runs/signoff.csv`. Release 1.1, which delimits descriptors by `desc_tlast` as a functional ECO
+on release 1.0.1's database, has SIGNOFF PASS from its own configuration on that build (run `release-1.1`); its
+figures are in the section Release 1.1 below.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
@@ -58,6 +60,89 @@ The repository keeps branch `main` only, so each release is named by its commit.
 |---|---|---|---|
 | 1.0 | ae3f4be | `closing-2`, made again by `closing-3` (48399d9) | first release, RTL 18044df |
 | 1.0.1 | 22b13e9 | `release-1.0.1` | OpenROAD sessions in a fixed environment (a new routing of the same synthesis netlist and placement), Liberty views with 5% OCV as late and early views, SDC views that stand alone, checksums of every stage in the run record |
+| 1.1 (signed off on 1.0.1's build, not yet by a whole `make signoff`) | the commit that adds the section below | `release-1.1` | descriptors delimited by `desc_tlast`, as a functional ECO on release 1.0.1's final database |
+
+### Release 1.1
+
+Release 1.1 delimits descriptors by `desc_tlast`. In release 1.0 a one-beat descriptor stalls both
+sources, and one of three or more beats pairs every later frame of its source with the wrong descriptor
+(review rows E1 and E2 in `doc/design_review.rst`). In 1.1 a held beat 0 with `desc_tlast` is accepted
+alone at its grant, and after a beat 1 without `desc_tlast` the source's beats are taken and discarded up
+to the next one with it. Either way the descriptor's frame leaves as an inconsistent frame, with
+`tx_axis_tuser`, and counts in its source's error counter. The rule is number 7 of the interface
+specification in the patch.
+
+The change is a functional ECO on release 1.0.1's final database (`doc/flow.rst`, Functional ECO). The
+release's RTL and flow are untouched, and the RTL, model, bench, cases and interface specification of 1.1
+are the patch `eco/desc_framing/desc_framing.patch`. The patch adds `rtl/octans_desc_framing.sv`, one per
+source: a register for the held beat 0's `desc_tlast`, one for the discard state, and the mark that forces
+`ip_version` to 0 at the ingress output.
+
+Figures of run `release-1.1` (`runs/release-1.1.rst`), in a checkout at `/work/octans-encap` on release
+1.0.1's build at `FLOW_THREADS=12`:
+
+| figure | release 1.0.1 | release 1.1 |
+|---|---|---|
+| cells added by the ECO | | 81: 73 gates copied from the patched netlist, 4 registers (`u_ingress.g_desc[0].u_framing.discard`, `head_last`, and the same for `g_desc[1]`, as SDFHx1), 2 port buffers (BUFx2 in LVT on both `desc_tlast`), 2 hold cells (HB4xp67) |
+| cells removed, resized, moved | | 22 removed (the old `ip_version` selection and `desc_tready` gates), 0 resized, 0 moved |
+| nets routed again | | 130 by the ECO's own count, 216 by the sign-off's (`nets_rerouted`); detailed route ended with no violation |
+| setup at SS, func (flow, extracted, 5% OCV) | +2.2 ps | +0.5 ps |
+| setup at TT and FF, func | +181.9 and +230.3 ps | +165.3 and +230.1 ps |
+| hold at SS, TT and FF, func | +29.5, +20.8 and +4.9 ps | +24.6, +8.8 and +2.7 ps |
+| hold at SS, TT and FF, shift | +18.1, +20.7 and +1.9 ps | +18.2, +20.9 and +1.8 ps |
+| the ECO's own paths, worst through an added cell | | setup +29.3 ps at SS; hold +2.7 ps at FF in func (`xp_desc_tlast` to `head_last`), +25.9 ps in shift |
+| `desc_tlast` port nets | no load | `fp_desc_tlast` 4.9 um (M2 to M5) and 3.5 um behind its buffer (M2 to M4); `xp_desc_tlast` 4.9 um (M3 to M7) and 5.1 um (M2, M3) |
+| `desc_tlast` in the Liberty views | capacitance 0, no arc | 1.09 fF, setup and hold arcs on core_clk |
+| hold buffers | 3,700, 3.38% (north inputs 999) | 3,702, 3.38% (north inputs 1,001) |
+| scan chains | 16 of 749 to 750 flops | 16 of 749 to 753 flops: the four new registers joined the ingress's chain |
+
+The setup at SS fell by 1.7 ps on a path that the ECO does not touch (`u_ingress.frame_source` to
+`u_inserter.u_edit.bank_field[1][31]`). Its launch register shares the clock leaf
+`clknet_3_0_0_core_clock_tap_4_net_regs` with the grant queue's `write_pointer[2]`, from which two of the
+new registers take their clock, and the leaf's two extra sinks delay that launch by 1.3 ps at SS
+(289.1 to 290.3 ps).
+
+**SIGNOFF PASS** for `octans_encap_desc_framing` in run `release-1.1`, with `--record`: 30 checks passed, among
+them `frozen` (ports, pins, pin order, outline, placement and clock tree as in release 1.0.1's final database,
+with the 22 removed gates and the 4 new clock sinks as the named exceptions), `equiv` (12,002 registers against the
+patched RTL's synthesis), `rtl` (12,060 registers against the patched RTL), `gatesim`, `mutants` (29 of 30, 19 of
+20 in control logic), `coverage` (99.79% of lines, 99.71% of branches), `slack`, `drc`, `lvs`, `rebuilt` (the 11
+views in `views/desc_framing`) and `goals` (cells added 81 of at most 113, removed 22 of 73, resized 0 of 36, moved
+0, nets routed again 216 of 226). Not applicable: antenna, levels, faults, and `record`, which that run writes
+rather than compares. Every project check passed on the ECO's database (`make eco-checks`): clock tree at every
+corner (core_clk 321.8 ps and 74.1 ps of skew at SS), hold buffers 3.38%, SLVT 11.1%, the floorplan check with its
+utilization band skipped and the reason printed (the band belongs to the placed database), the scan rules and the
+shift simulation through all 16 chains (0 mismatches), the view checks with `desc_tlast` timed (1,236 ports
+within 5 ps of the flat timing with OCV), and the four-state simulation of the patched RTL. Release 1.0.1's own
+view checks still pass on its views, with `desc_tlast` untimed. A `make signoff` that builds both from a clean
+checkout has not been run: release 1.1 is signed off by this run on release 1.0.1's build, not by a whole
+rebuild.
+
+The ECO's stage databases and views, by MD5 (`make eco-stage-checksums`):
+
+| file | MD5 | bytes |
+|---|---|---|
+| `synth.v` (patched RTL) | fb0224070bed7e465b69da210f5e61de | 9,204,832 |
+| `eco_netlist.odb` | 968c70fc172db6596cce3cf9cbfbefb1 | 154,640,934 |
+| `eco_func.odb` | bb8de413184f4ed5b2d3dcca6f263d2e | 154,641,596 |
+| `route_eco.odb` | 194aceca9927055b05a9d07ca6979498 | 154,889,044 |
+| `final.odb` | 696f655e852afff9bf1fd18e97c7d127 | 226,563,562 |
+| `final.gds` | 840994cc6ce36fae8e8d266fe6a87b2f (SHA-256 c36860e8…1008e3) | 150,159,232 |
+| netlist view `octans_encap.v` | 44bda307892be15b0dd1fa48d38d71dd (SHA-256 6bc299ff…7716fe) | 12,315,892 |
+
+The views of 1.1 are committed in `views/desc_framing/` (LEF, late and early Liberty at SS, TT and FF, SDC
+per mode, scan chains, hold-repair report), and the sign-off's `rebuilt` check holds each rebuild to them.
+The GDS, netlist and SPEF are rebuilt under `build/eco/desc_framing/flow/views/`.
+
+Times at 12 threads, on this machine: the ECO's synthesis 2.5 minutes, the netlist step 11 s, the func
+repair 2.4 minutes, the shift repair with the incremental route 19 minutes, fill, timing, the ECO's path
+reports and the GDS about 20 minutes, the views 9 minutes, its sign-off 19 minutes and its project checks 12 minutes. With release
+1.0.1's own 212 minutes (160 to the GDS, 9 for the views, 43 for its sign-off and checks), a whole
+`make signoff` from a clean checkout comes to about 4.9 hours. That fits in a six-hour session only just, with
+about an hour left for the record and the landing, and not on a machine 20% slower. We propose to run it
+in two makes in the same build, which keeps its stages: `make views eco-views FLOW_THREADS=12` (about 3.9 hours),
+then `make signoff FLOW_THREADS=12`, which rebuilds nothing and runs both sign-offs and all checks (about 1.7
+hours), each in a session of its own. Neither has been run yet.
 
 ### Release 1.0.1
 
@@ -197,7 +282,7 @@ check compares a later run with. Every stage's stamp hashes its inputs' content,
 in the same build reruns only the stages whose inputs changed.
 
 Tools needed on the machine: the `signoff` command (the project's sign-off), Yosys with
-`read_slang`, OpenROAD, Verilator 5, Icarus Verilog 12 or later, KLayout, GNU make, Python 3 with
+`read_slang`, OpenROAD, Verilator 5, Icarus Verilog 12 or later, KLayout, GNU make, GNU patch, Python 3 with
 its standard library, a Python with KLayout's `klayout` module at `$PYTHON_EXE` (for the GDS label
 check), and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 
