@@ -203,5 +203,14 @@ which broke the shell's quoting. The reason was reworded and the checks were run
 Release 1.0.1's ``make check-views`` was run on its own views in the same build and passed, with
 ``desc_tlast`` untimed there (review row E5).
 
+With the ECO's rows committed in ``runs/signoff.csv``, ``signoff run
+signoff/octans_encap_desc_framing.toml`` on the same build, without ``--record``, gave::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS octans_encap_desc_framing: 31 passed; not applicable: antenna, levels, faults
+
+CI (``.ci/run`` on a clean clone, empty HOME) passed at 1eef406: 10 targets passed, 0 failed, in 899 s,
+with ``eco-model-test`` and ``eco-bench`` among them.
+
 Not run: a whole ``make signoff`` from a clean checkout, which would rebuild release 1.0.1 and the ECO
 and sign off both in one make, and the release's own ``signoff run`` in this build.

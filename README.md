@@ -109,7 +109,8 @@ patched RTL's synthesis), `rtl` (12,060 registers against the patched RTL), `gat
 20 in control logic), `coverage` (99.79% of lines, 99.71% of branches), `slack`, `drc`, `lvs`, `rebuilt` (the 11
 views in `views/desc_framing`) and `goals` (cells added 81 of at most 113, removed 22 of 73, resized 0 of 36, moved
 0, nets routed again 216 of 226). Not applicable: antenna, levels, faults, and `record`, which that run writes
-rather than compares. Every project check passed on the ECO's database (`make eco-checks`): clock tree at every
+rather than compares. A second `signoff run` of the same configuration on the same build, after the record was
+committed, gave **SIGNOFF PASS** with 31 checks, `record` among them (19 figures within 2%). Every project check passed on the ECO's database (`make eco-checks`): clock tree at every
 corner (core_clk 321.8 ps and 74.1 ps of skew at SS), hold buffers 3.38%, SLVT 11.1%, the floorplan check with its
 utilization band skipped and the reason printed (the band belongs to the placed database), the scan rules and the
 shift simulation through all 16 chains (0 mismatches), the view checks with `desc_tlast` timed (1,236 ports
