@@ -7,8 +7,8 @@ fix and the figures before and after. WNS and TNS are at the SS corner with plac
 functional and shift modes in one scene each; before that, one flow SDC carried both. Timing
 through the SRAMs rests on their typical-only views with a 10% derate and is an estimate. Hold is
 with ideal clocks until the clock tree is built. ``signoff.csv`` holds the main figures of the
-latest whole run, written by ``signoff run --record`` (run ``release-1.0.1``; ``closing-2`` and
-``closing-3`` before it), against which the sign-off's record check compares a run. Its rows named
+latest whole run, written by ``signoff run --record`` (run ``release-1.0.1``, written again unchanged by
+``release-1.1-make``; ``closing-2`` and ``closing-3`` before it), against which the sign-off's record check compares a run. Its rows named
 ``octans_encap_desc_framing`` are release 1.1's ECO configuration, from run ``release-1.1``.
 
 .. list-table::
@@ -266,3 +266,12 @@ latest whole run, written by ``signoff run --record`` (run ``release-1.0.1``; ``
      - none
      - 0 router violations after pass 3 of the ECO's incremental route (319 after pass 0); 81 cells added, 22 removed, 130 nets routed again
      - 11,186.3 cell area routed; hold buffers 3.38% of cell area
+   * - `release-1.1-make <release-1.1-make.rst>`_ (one ``make signoff FLOW_THREADS=12 SIGNOFF_ARGS=--record`` on a clean checkout: release 1.0.1, its sign-off, the ECO and its sign-off, 3 h 53 min)
+     - f950ce5; RTL 18044df with ``eco/desc_framing/desc_framing.patch``
+     - both final databases, GDS, views and both verdicts
+     - +2.2 release, +0.5 ECO (every stage database equal to ``release-1.0.1`` and ``release-1.1``)
+     - 0
+     - +1.9 and +1.8 at FF in shift, +4.9 and +2.7 in func
+     - none
+     - as in ``release-1.0.1`` and ``release-1.1``; SIGNOFF PASS for both configurations, every project check passes
+     - 11,180.8 and 11,186.3 cell area routed

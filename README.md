@@ -24,9 +24,12 @@ checkout of 681df54 at 12 threads, then the views of that build committed and `m
 SIGNOFF_ARGS=--release` in the same build at 22b13e9, which gives **SIGNOFF PASS** (30 checks passed, `rebuilt`
 and `record` among them), with `signoff/pending` empty and every project check passing in the same make.
 The table gives the specification's targets against the figures of `release-1.0.1`; the sign-off's own
-figures are in `runs/signoff.csv`. Release 1.1, which delimits descriptors by `desc_tlast` as a functional ECO
-on release 1.0.1's database, has SIGNOFF PASS from its own configuration on that build (run `release-1.1`); its
-figures are in the section Release 1.1 below.
+figures are in `runs/signoff.csv`. Release 1.1 delimits descriptors by `desc_tlast`, as a functional ECO
+on release 1.0.1's database; its figures are in the section Release 1.1 below. Run `release-1.1-make`
+(`runs/release-1.1-make.rst`) is one `make signoff FLOW_THREADS=12 SIGNOFF_ARGS=--record` on a clean checkout
+of f950ce5 in 3 hours 53 minutes. It rebuilt release 1.0.1's stage databases byte for byte, and gave
+**SIGNOFF PASS** for `octans_encap` and for `octans_encap_desc_framing`. Every project check on both passed, and
+it wrote `runs/signoff.csv` unchanged for both.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
@@ -47,7 +50,7 @@ figures are in the section Release 1.1 below.
 | static IR drop at most 3% per rail | 2.39% (16.7 mV) on the worse rail; an estimate, resting on the macros' stated power | `release-1.0.1`, 681df54 |
 | mutants: 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 (the two survivors argued in `tb/README.rst`) | `release-1.0.1`, 22b13e9 |
 | coverage 90% of lines and branches | 99.79% of lines, 99.70% of branches; in CI (`make bench-signoff`) | `release-1.0.1`, 22b13e9 |
-| DRC, LVS, antennas, power, sign-off in both modes at three corners | SIGNOFF PASS with `--release`, 30 checks passed, among them lock, rebuilt (11 views equal), record (19 figures within 2%), slack, clocks, electrical, routing, drc (no judged marker), lvs (no open, no short), power (84.8 mW at TT on the workload, an estimate), ir, sdc, constrained, exceptions and goals. Not applicable: antenna (no rules in the kit), frozen, levels, faults | `release-1.0.1`, 22b13e9 |
+| DRC, LVS, antennas, power, sign-off in both modes at three corners | SIGNOFF PASS with `--release`, 30 checks passed, among them lock, rebuilt (11 views equal), record (19 figures within 2%), slack, clocks, electrical, routing, drc (no judged marker), lvs (no open, no short), power (84.8 mW at TT on the workload, an estimate), ir, sdc, constrained, exceptions and goals. Not applicable: antenna (no rules in the kit), frozen, levels, faults. Again SIGNOFF PASS from a clean checkout, with every stage database equal (29 checks under `--record`) | `release-1.0.1`, 22b13e9; `release-1.1-make`, f950ce5 |
 
 Timing through the SRAMs rests on their typical-only Liberty views with a 10% derate, so every
 setup figure above is an estimate.
@@ -60,7 +63,7 @@ The repository keeps branch `main` only, so each release is named by its commit.
 |---|---|---|---|
 | 1.0 | ae3f4be | `closing-2`, made again by `closing-3` (48399d9) | first release, RTL 18044df |
 | 1.0.1 | 22b13e9 | `release-1.0.1` | OpenROAD sessions in a fixed environment (a new routing of the same synthesis netlist and placement), Liberty views with 5% OCV as late and early views, SDC views that stand alone, checksums of every stage in the run record |
-| 1.1 (signed off on 1.0.1's build, not yet by a whole `make signoff`) | the commit that adds the section below | `release-1.1` | descriptors delimited by `desc_tlast`, as a functional ECO on release 1.0.1's final database |
+| 1.1 | f950ce5 | `release-1.1`; `release-1.1-make`, a whole `make signoff` of f950ce5 from a clean checkout | descriptors delimited by `desc_tlast`, as a functional ECO on release 1.0.1's final database |
 
 ### Release 1.1
 
@@ -115,9 +118,21 @@ corner (core_clk 321.8 ps and 74.1 ps of skew at SS), hold buffers 3.38%, SLVT 1
 utilization band skipped and the reason printed (the band belongs to the placed database), the scan rules and the
 shift simulation through all 16 chains (0 mismatches), the view checks with `desc_tlast` timed (1,236 ports
 within 5 ps of the flat timing with OCV), and the four-state simulation of the patched RTL. Release 1.0.1's own
-view checks still pass on its views, with `desc_tlast` untimed. A `make signoff` that builds both from a clean
-checkout has not been run: release 1.1 is signed off by this run on release 1.0.1's build, not by a whole
-rebuild.
+view checks still pass on its views, with `desc_tlast` untimed.
+
+Run `release-1.1-make` (`runs/release-1.1-make.rst`) then built and signed off both releases from a clean
+checkout of f950ce5 at `/work/octans-encap`, in one `make signoff FLOW_THREADS=12 SIGNOFF_ARGS=--record` (exit
+status 0):
+
+- **SIGNOFF PASS** for `octans_encap`: 29 checks passed; not applicable: frozen, antenna, levels, faults,
+  record.
+- **SIGNOFF PASS** for `octans_encap_desc_framing`: 30 passed; not applicable: antenna, levels, faults,
+  record.
+- Every project check on both passed.
+- Every release stage database equalled release 1.0.1's, and every ECO stage database equalled run
+  `release-1.1`'s, by MD5. The GDS files are the same size; their date records differ.
+- `runs/signoff.csv` came out byte for byte as committed, for both configurations.
+- `signoff/pending` was empty.
 
 The ECO's stage databases and views, by MD5 (`make eco-stage-checksums`):
 
@@ -128,22 +143,35 @@ The ECO's stage databases and views, by MD5 (`make eco-stage-checksums`):
 | `eco_func.odb` | bb8de413184f4ed5b2d3dcca6f263d2e | 154,641,596 |
 | `route_eco.odb` | 194aceca9927055b05a9d07ca6979498 | 154,889,044 |
 | `final.odb` | 696f655e852afff9bf1fd18e97c7d127 | 226,563,562 |
-| `final.gds` | 840994cc6ce36fae8e8d266fe6a87b2f (SHA-256 c36860e8…1008e3) | 150,159,232 |
+| `final.gds` | 840994cc6ce36fae8e8d266fe6a87b2f (SHA-256 c36860e8…1008e3) in `release-1.1`, 822d1bdb527ad3e5d3afd5738387e23e in `release-1.1-make`: the date records change with each writing | 150,159,232 |
 | netlist view `octans_encap.v` | 44bda307892be15b0dd1fa48d38d71dd (SHA-256 6bc299ff…7716fe) | 12,315,892 |
 
 The views of 1.1 are committed in `views/desc_framing/` (LEF, late and early Liberty at SS, TT and FF, SDC
 per mode, scan chains, hold-repair report), and the sign-off's `rebuilt` check holds each rebuild to them.
 The GDS, netlist and SPEF are rebuilt under `build/eco/desc_framing/flow/views/`.
 
-Times at 12 threads, on this machine: the ECO's synthesis 2.5 minutes, the netlist step 11 s, the func
-repair 2.4 minutes, the shift repair with the incremental route 19 minutes, fill, timing, the ECO's path
-reports and the GDS about 20 minutes, the views 9 minutes, its sign-off 19 minutes and its project checks 12 minutes. With release
-1.0.1's own 212 minutes (160 to the GDS, 9 for the views, 43 for its sign-off and checks), a whole
-`make signoff` from a clean checkout comes to about 4.9 hours. That fits in a six-hour session only just, with
-about an hour left for the record and the landing, and not on a machine 20% slower. We propose to run it
-in two makes in the same build, which keeps its stages: `make views eco-views FLOW_THREADS=12` (about 3.9 hours),
-then `make signoff FLOW_THREADS=12`, which rebuilds nothing and runs both sign-offs and all checks (about 1.7
-hours), each in a session of its own. Neither has been run yet.
+Times of the whole make in run `release-1.1-make`, at 12 threads on this machine:
+
+| part | minutes |
+|---|---|
+| the release from synthesis to GDS | 120 |
+| the release's views | 7 |
+| the release's sign-off | 17 |
+| the release's project checks | 12 |
+| the ECO's synthesis, netlist step and func repair | 4 |
+| the ECO's shift repair and incremental route | 19 |
+| the ECO's fill, timing, path reports and GDS | 15 |
+| the ECO's views | 7 |
+| the ECO's sign-off | 17 |
+| the ECO's project checks | 14 |
+| **whole `make signoff`** | **233 (3 h 53 min)** |
+
+The largest process was the release's detailed route, at 32.5 GiB resident. The machine ran faster than
+in `release-1.0.1`, whose stages to the GDS took 160 minutes. The estimate from the parts of those two runs
+had been 4.9 hours, for which `release-1.1` proposed a split into two makes. The whole make fits in one
+six-hour session, so no split was needed and none was run. On a machine so slow that it does not fit
+(about 50% slower than this one), run two makes in one build: first `make views eco-views FLOW_THREADS=12`,
+then `make signoff FLOW_THREADS=12`, which rebuilds nothing.
 
 ### Release 1.0.1
 
@@ -173,7 +201,7 @@ Which stages repeat where:
 | stages | repeat |
 |---|---|
 | synthesis, floorplan, global placement | on any machine of this kind, from any checkout: equal on both machines for release 1.0, and equal again in 1.0.1 |
-| placement to the final database | at 12 threads, from a checkout whose path has 18 characters (as `/work/octans-encap`), in any environment, wherever `build/` points: shown on this machine (`runs/rebuild-elsewhere.rst`). Not yet shown on a second machine; no remaining dependence on the machine was found (CPU features, core count, load and address layout were tried) |
+| placement to the final database | at 12 threads, from a checkout whose path has 18 characters (as `/work/octans-encap`), in any environment, wherever `build/` points: shown on this machine (`runs/rebuild-elsewhere.rst`), and again by the clean checkout of `release-1.1-make`. Not yet shown on a second machine; no remaining dependence on the machine was found (CPU features, core count, load and address layout were tried) |
 | GDS | the same layout; the file differs in its date records |
 
 A rebuild of release 1.0 on the other machine gave, at commit 6cb019c: SIGNOFF FAIL on `rebuilt` alone,
@@ -252,7 +280,7 @@ Before the first make: the tools listed at the end of this section must be on `P
 must name the `flow` folder of OpenROAD-flow-scripts (the ASAP7 platform is read from
 `$FLOW_HOME/platforms/asap7`), and `PYTHON_EXE` a Python that imports `klayout` (only the GDS label
 check needs it). Everything is built under `build/` in the checkout; a whole `make signoff` leaves about
-5 GB there, so `build` may be a link to a larger disk. Besides `build/`, only the temporary folder is
+9.5 GB there, so `build` may be a link to a larger disk. Besides `build/`, only the temporary folder is
 written, and `HOME` may be empty. Keep `TMPDIR` short (`/tmp`): Yosys's ABC step hangs with a long one.
 
 The test command, which CI runs on every landing:
@@ -271,8 +299,8 @@ Other targets: `make synth`, `make floorplan`, `make place` (through detailed pl
 (the hand-off views' own checks, `doc/integration.rst`), `make stage-checksums` (the MD5 and size of every stage's database in a build),
 `make eco`, `make eco-final`, `make eco-gds`, `make eco-views`, `make eco-checks` and `make eco-signoff` (release 1.1's
 functional ECO on the release's final database, `doc/flow.rst`), and `make signoff` (everything to GDS and the whole
-sign-off run of the release and then of the ECO, which takes about six hours at `FLOW_THREADS=12` and needs about 32 GB
-in detailed route). Give every make in one build the same `FLOW_THREADS`: the thread count is an input of every
+sign-off run of the release and then of the ECO, which took 3 hours 53 minutes at `FLOW_THREADS=12` in run
+`release-1.1-make` and needs about 33 GB in detailed route). Give every make in one build the same `FLOW_THREADS`: the thread count is an input of every
 stage, so another count rebuilds the release from the floorplan on.
 `FLOW_THREADS` (8 by default) sets the threads of every OpenROAD session. Every session runs in a fixed
 environment (`flow/lib/openroad.sh`), because OpenROAD's placement repair gave another database when only the
