@@ -289,8 +289,9 @@ the reset. The FIFO write pointer, for example, keeps its value through a core r
 from 31 to 32 it changes six bits. A reset edge that reached its enable inside the setup window
 would leave some of them old and some new. ASAP7 scan flops have no asynchronous
 reset, so no other flop has one. After the input rises, ``rst_n_ready`` ends after 2 cycles and
-``rst_n_logic`` after 4, and the ports take transfers again from then. In test mode both outputs
-are held inactive so that scan shift is not disturbed.
+``rst_n_logic`` after 4, and the ports take transfers again from then. In test mode the input is
+held inactive, so that a reset pulsed in test mode clears no flop, and both outputs are held
+inactive so that scan shift is not disturbed.
 
 Each reset acts on its own domain and then on the FIFO side that it shares. Its minimum length is
 set by the longest thing it must clear, and because some of that work crosses into other clocks,

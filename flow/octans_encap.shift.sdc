@@ -7,11 +7,9 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
 # Shift mode: the clock multiplexers select scan_clk
 set_case_analysis 1 [get_ports test_mode]
-# Shift mode: every scan flop takes its scan input. The flow's own shift constraints leave scan_en free (see octans_encap.shift_flow.sdc).
-if {![info exists ::octans_scan_enable_free]} {
-  # Shift mode: every scan flop takes its scan input
-  set_case_analysis 1 [get_ports scan_en]
-}
+# scan_en is left free and timed as an input. Every clock gate takes scan_en on its test enable, and the timer
+# passes no clock edge through a clock gate whose test enable is held at 1, so a constant 1 here would leave
+# every register behind a clock gate unclocked. Free, it times both the scan path and the D path of each flop.
 
 # Boundary drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -35,6 +33,9 @@ set_input_delay {*}$scan_outside -max 2000 [get_ports scan_in*]
 set_input_delay {*}$scan_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$scan_outside -max 2000 [get_ports scan_out*]
 set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
+# Scan enable switches between shifts, so it is timed to every scan flop and clock gate against scan_clk
+set_input_delay {*}$scan_outside -max 2000 [get_ports scan_en]
+set_input_delay {*}$scan_outside -min 0 [get_ports scan_en]
 
 # Functional ports: the tester neither drives nor observes them in shift, and they have no budget in this mode
 set functional_inputs [get_ports {fp_* xp_* tx_axis_* axil_*} -filter "direction == input"]

@@ -1,7 +1,8 @@
 // Reset synchronizer. rst_n_ready asserts with the input and ends on the clock, and only drops
 // the ready outputs. rst_n_logic passes through two more plain flops, so it both asserts and ends
 // on the clock and can drive synchronous resets without meeting an edge inside a setup window.
-// test_mode holds both outputs inactive so that scan shift is not disturbed.
+// test_mode holds the input inactive, so that a reset pulsed in test mode clears no flop, and holds both
+// outputs inactive, so that scan shift is not disturbed.
 module octans_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
@@ -14,9 +15,12 @@ module octans_reset_sync (
   logic async_stage2;
   logic sync_stage1;
   logic sync_stage2;
+  logic clear_n;
 
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
+  assign clear_n = rst_n_in | test_mode;
+
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
       async_stage1 <= 1'b0;
       async_stage2 <= 1'b0;
     end else begin

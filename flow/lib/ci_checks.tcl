@@ -11,14 +11,7 @@ tee -quiet -variable sdc_log [list read_sdc $sdc]
 foreach line [split $sdc_log \n] {
   if {[regexp {(WARNING|ERROR)} $line]} { lappend failures "sdc $sdc: $line" }
 }
-if {$sdc in $sdc_without_endpoint_check} {
-  # OpenSTA passes no edge through a clock gate whose test enable is held at 1, so in shift the gated
-  # registers look unclocked here; the flow's SDC, with scan_en free, times them
-  puts "note: no unconstrained-endpoint check with $sdc"
-  set checks {check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks}
-} else {
-  set checks {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
-}
+set checks {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
 tee -quiet -variable setup_log $checks
 foreach line [split $setup_log \n] {
   if {[regexp {^Warning} $line]} { lappend failures "check_setup $sdc: $line" }

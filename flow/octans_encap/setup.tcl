@@ -28,10 +28,9 @@ set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # Timing
 # The flow times each mode in a scene of its own, at the slow corner
-set flow_modes {func flow/octans_encap.func.sdc shift flow/octans_encap.shift_flow.sdc}
+set flow_modes {func flow/octans_encap.func.sdc shift flow/octans_encap.shift.sdc}
 set mode_sdc {func flow/octans_encap.func.sdc shift flow/octans_encap.shift.sdc}
 set flow_repair_sdc flow/octans_encap/repair.sdc
-set sdc_without_endpoint_check {flow/octans_encap.shift.sdc}
 set signal_layers {M1 M7}
 source flow/octans_encap/clock.tcl
 
