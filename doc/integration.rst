@@ -25,11 +25,12 @@ Neighbours
      - what it must keep
    * - fast-path and exception-path sources (north)
      - ``core_clk``, ``core_rst_n``
-     - Each source resets with ``core_rst_n``. It sends a descriptor's beat 1 at least 10 core
-       cycles ahead of its frame's first beat, and its frames in the order of its descriptors.
-       Once a frame has started, ``tvalid`` stays high to ``tlast``. A frame's first beat comes no
-       later than 16 core cycles after both its descriptor was accepted and the previous frame in
-       grant order has ended.
+     - Each source resets with ``core_rst_n``. It sends its frames in the order of its
+       descriptors, and once a frame has started, ``tvalid`` stays high to ``tlast``. It leaves at
+       least 10 core cycles from the handshake of a descriptor's beat 1 to its frame's first beat,
+       and a frame's first beat comes no later than 16 core cycles after both its descriptor was
+       accepted and the previous frame in grant order has ended. These two serve the throughput
+       figures. A later descriptor or frame is still handled correctly.
    * - MAC (south)
      - ``tx_clk``, ``tx_rst_n``
      - The MAC resets with ``tx_rst_n``. It drops every frame that ends with ``tx_axis_tuser``.
@@ -56,8 +57,7 @@ same holds at each interface, so every reset is shared with its peer, as in AXI.
 
 The throughput figures rest on descriptors running 10 cycles ahead, so that a descriptor's option
 area is ready before its frame arrives. The 16-cycle bound matters because frames leave in grant
-order, so a late frame holds the other source as well. A frame later than this is still handled
-correctly and only delays the frames behind it.
+order, so a late frame delays the frames behind it, those of the other source as well.
 
 Software sees every table write as one 128-bit row. A packet reads all six banks of its index,
 so a template rewritten in place could pair new keys with old bytes and leave with wrong lengths
@@ -109,11 +109,11 @@ Clocks and resets
      - at least 16 ``cfg_clk`` cycles
 
 The resets are active low and may be asserted asynchronously. They are released on the chip's
-side in any order. At power-up all three are asserted together, each for at least its minimum
-length. A reset of one domain alone is allowed at any time, in traffic, and the interface
-specification gives what it does. The egress FIFO pointers are cleared only when ``core_rst_n``
-and ``tx_rst_n`` overlap for at least their minimum lengths. While ``test_mode`` is 1 the resets
-have no effect.
+side in any order. The egress FIFO pointers are cleared only when ``core_rst_n`` and
+``tx_rst_n`` are low together for at least 48 ``tx_clk`` cycles (66 ``core_clk`` cycles), so at
+power-up all three are asserted together, each for at least its minimum length, and those two
+overlap this long too. A reset of one domain alone is allowed at any time, in traffic, and the
+interface specification gives what it does. While ``test_mode`` is 1 the resets have no effect.
 
 The block's ``core_clk`` and ``cfg_clk`` trees are matched to each other from the pins. At the 604
 crossing registers the two clocks are 50.6, 54.2 and 58.1 ps apart at SS, TT and FF in

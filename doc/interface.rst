@@ -120,14 +120,16 @@ Beat 1 holds metadata value *k* in bits ``32k+31:32k``, for *k* = 0 to 3.
 A descriptor is accepted at the handshake of its beat 1. Beat 1 is accepted only in a cycle in
 which its source holds the grant of the round-robin arbiter, so ``desc_tready`` on beat 1 may stay
 low for some cycles after beat 0 was taken. The arbiter is packet-granular and masks the last
-grant: when both sources have a descriptor waiting, the grant alternates. Frames leave in the
-order in which their descriptors were accepted (the grant order).
+grant: when both sources have a descriptor waiting, the grant alternates. A source requests the
+grant once its beat 0 has been taken and keeps it until that descriptor is accepted, so a pause
+between its two beats also holds back the other source. Frames leave in the order in which their
+descriptors were accepted (the grant order).
 
 Each descriptor must be accepted before its frame's first beat can be taken. For the throughput
-figures below, the upstream keeps each descriptor's beat 1 at least 10 core cycles ahead of its
-frame's first beat, and a source presents a frame's first beat no later than 16 core cycles after
-both its descriptor was accepted and the previous frame in grant order has ended. A frame that is
-later than this only delays the frames behind it.
+figures below, the upstream leaves at least 10 core cycles from the handshake of a descriptor's
+beat 1 to the frame's first beat, and a source presents a frame's first beat no later than 16 core
+cycles after both its descriptor was accepted and the previous frame in grant order has ended. A
+frame that is later than this only delays the frames behind it.
 
 Templates and metadata formats
 ------------------------------
@@ -237,8 +239,9 @@ and ``new_udp_length`` taken twice (the UDP header and the pseudo-header both ca
 ``~old_word`` and
 ``new_word`` for the Geneve header's first 16-bit word, and the area's sum. The area's sum is the
 template sum from bank 5 plus, for each metadata option, its header as two 16-bit words and, with
-length 1, its value as two 16-bit words. Because every option starts on a 4-byte boundary and
-``U`` is even, the area's sum does not depend on where the options are placed.
+length 1, its value as two 16-bit words. ``ip_offset`` and ``opt_offset`` may be odd. The area
+starts 16 bytes after the UDP header, so every option starts at an even distance from it, and the
+area's sum does not depend on where the options are placed.
 
 One's-complement addition of 16-bit values wraps the carry out of bit 15 into bit 0. The result of
 such a sum does not depend on the order of the terms when at least one term is not zero, so the
@@ -277,9 +280,11 @@ Registers
 
 The AXI4-Lite slave serves one access at a time. The write address and write data may arrive in
 either order or together; the write takes effect when both have arrived, and ``bvalid`` follows
-it. When a read and a write are both waiting, the read is served first. ``wstrb`` selects the
-bytes written in read-write registers and is ignored by the command registers. Unmapped addresses
-read as 0 and ignore writes, with an OKAY response. Writes to read-only registers are ignored.
+it. When a read and a write are both waiting, the read is served first. A write is waiting once
+both its address and its data have been taken. ``wstrb`` selects the bytes written in read-write
+registers and is ignored by the command registers. Address bits 1:0 are ignored. Unmapped
+addresses read as 0 and ignore writes, with an OKAY response. Writes to read-only registers are
+ignored, with an OKAY response. Bits outside a register's fields read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -300,7 +305,8 @@ read as 0 and ignore writes, with an OKAY response. Writes to read-only register
    * - 0x008
      - ``STATUS``
      - RO
-     - bit 0: the core domain is in reset; bit 1: a table write is pending
+     - bit 0: the core domain is in reset; bit 1: a table commit is in progress (a read always
+       finds it 0)
    * - 0x010
      - ``TABLE_ADDR``
      - RW
@@ -342,13 +348,16 @@ read as 0 and ignore writes, with an OKAY response. Writes to read-only register
 Counters are 32 bits, wrap, count in the core domain and are cleared by the core reset. Reading a
 counter takes its value in one core cycle; an increment in that same cycle is not included. A
 frame counts when its last beat is written into the egress FIFO; an inconsistent frame counts in
-both its frame counter and its error counter.
+both its frame counter and its error counter. A frame whose rest was dropped by a tx reset counts
+in ``TX_DROPS`` alone, inconsistent or not.
 
 A ``TABLE_COMMIT`` write responds OKAY once the row has been written into the bank. It responds
-SLVERR, with no effect, when the bank field is above 5, or when the core domain is in reset at the
-time the write is taken. A counter read while the core domain is in reset responds SLVERR with
-data 0. A commit or counter read that is already waiting for the core domain when a core reset
-begins responds SLVERR; a commit in that case may or may not have written its row.
+SLVERR, with no effect, when the bank field is above 5, or when the core domain is in reset. A
+counter read while the core domain is in reset responds SLVERR with data 0. A commit or counter
+read is judged when the slave starts it, after any read that waited with it. One started within 4
+core cycles after ``core_rst_n`` falls, or within 10 after it rises, may be answered either way. A
+commit or counter read that is already waiting for the core domain when a core reset begins
+responds SLVERR; a commit in that case may or may not have written its row.
 
 Resets
 ------
@@ -358,7 +367,7 @@ asserted, the ports behind it accept nothing: ``core_rst_n`` holds ``fp_*_tready
 ``xp_*_tready`` low, ``tx_rst_n`` holds ``tx_axis_tvalid`` low, and ``cfg_rst_n`` holds
 ``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid`` and ``axil_rvalid`` low. These
 outputs fall as soon as the reset input falls. After a reset input rises, the domain leaves reset
-within 4 cycles of its own clock, and the ports take transfers again.
+at the 4th rising edge of its own clock, and its ports can take a transfer from the 5th.
 
 .. list-table::
    :header-rows: 1
@@ -381,14 +390,16 @@ within 4 cycles of its own clock, and the ports take transfers again.
        delivered whole after the reset.
    * - ``cfg_rst_n``
      - 16 ``cfg_clk`` cycles (32 ``core_clk`` cycles)
-     - Returns the registers and formats to their reset values. Descriptors accepted after it use
-       the default formats. A table commit that has already reached the core domain may complete.
+     - Returns the registers and formats to their reset values. A descriptor accepted while
+       ``cfg_rst_n`` is low uses the old or the default formats, and one accepted after it rises
+       uses the defaults. A table commit that has already reached the core domain may complete.
 
-The egress FIFO pointers are not cleared by one side's reset. They are cleared only when both
-``core_rst_n`` and ``tx_rst_n`` are asserted together for at least their minimum lengths, through a
-handshake that the reset of either side alone cannot cut short, so the read side never sees a
-pointer jump. At power-up all three resets must be asserted together for at least these lengths.
-Any other overlap of the resets leaves the FIFO consistent: every frame at the MAC is either
+The egress FIFO pointers are not cleared by one side's reset. They are cleared only when
+``core_rst_n`` and ``tx_rst_n`` are low together for at least 48 ``tx_clk`` cycles (66
+``core_clk`` cycles), through a handshake that the reset of either side alone cannot cut short, so
+the read side never sees a pointer jump. At power-up all three resets must be asserted together,
+each for at least its minimum length, and ``core_rst_n`` and ``tx_rst_n`` must overlap this long
+too. Any other overlap of the resets leaves the FIFO consistent: every frame at the MAC is either
 correct or ends with ``tx_axis_tuser``, or is discarded whole.
 
 Requests that meet
@@ -415,6 +426,7 @@ Requests that meet
        after ``bvalid`` uses the new one; in between the order is free. Every descriptor uses
        one value of each format for its whole frame
    * - a table commit or counter read during a core reset
-     - SLVERR, no effect
+     - SLVERR, no effect. One started near the reset's edges may be answered either way (see
+       Registers)
    * - both sources with a descriptor waiting
      - round robin, the source not granted last goes first
