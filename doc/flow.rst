@@ -51,7 +51,10 @@ interface:
    scan_out are bounded by the 2 ns scan budget with ``set_max_delay``, since scan_clk does not
    run in this mode.
 ``flow/octans_encap.shift.sdc``
-   scan_clk alone, test_mode and scan_en held at 1, and the scan ports at the 2 ns scan budget.
+   scan_clk alone, test_mode held at 1, scan_en free and timed as an input, and the scan ports at
+   the 2 ns scan budget. scan_en is not held at 1 because OpenSTA passes no clock edge through an
+   ICG whose test enable is held at 1, so every register behind a clock gate would be unclocked.
+   Free, it times both the scan path and the functional path of every flop against scan_clk.
    The functional ports have no budget in shift. Inputs take scan_clk at the port and every
    functional port is bounded by one scan_clk period with ``set_max_delay``, so that no endpoint is
    left unconstrained.
@@ -59,11 +62,8 @@ interface:
 The flow times the two modes side by side, each in a scene of its own at the slow corner
 (``read_flow_sdc`` in ``flow/lib/common.tcl``). The functional scene reads the functional file as
 it is, so scan_en is 0 there and the functional clocks never time a shift path (a scan input, a
-lockup latch). Shift paths are timed only against scan_clk, in the shift scene. That scene reads
-``flow/octans_encap.shift_flow.sdc``, which is the shift file with scan_en left free and timed
-against scan_clk. We leave it free because OpenSTA passes no clock edge through an ICG whose test
-enable is held at 1, so with scan_en at 1 the registers behind the clock gates would be untimed
-in shift and get no repair. Repair (``repair_design``, ``repair_timing``) then works on both scenes
+lockup latch). Shift paths are timed only against scan_clk, in the shift scene, which reads the
+shift file as it is. Sign-off and the hand-off views read the same two files. Repair (``repair_design``, ``repair_timing``) then works on both scenes
 at once. Every mode file is read before the first scene is defined, since a scene defined between
 two reads took the later file into its own mode. ``flow/octans_encap/repair.sdc`` adds a fanout
 limit of 32 to both scenes for repair only (see below). Note that the scenes leave out the 5 fF
@@ -179,10 +179,7 @@ Checks
 placed database and fails on a warning while the SDC is read (an object that matches nothing), on
 an unconstrained endpoint or a clock problem found by ``check_setup``, on a macro that is not fixed,
 not ``R0`` or ``MY``, off the manufacturing grid, outside the core or overlapping another, and on a
-supply pin without a net or a supply grid that does not reach the macros. In the shift SDC the
-unconstrained-endpoint check is left out, because OpenSTA passes no edge through a clock gate whose
-test enable is held at 1, so the gated registers look unclocked there. The flow's shift file, with
-scan_en free, times them and is checked in full. It then runs the floorplan check below and
+supply pin without a net or a supply grid that does not reach the macros. It then runs the floorplan check below and
 ``signoff run --early`` on the same database.
 
 ``scripts/check_floorplan.tcl`` holds a placed database to the floorplan and scan targets:

@@ -289,7 +289,7 @@ the reset. The FIFO write pointer, for example, keeps its value through a core r
 from 31 to 32 it changes six bits. A reset edge that reached its enable inside the setup window
 would leave some of them old and some new. ASAP7 scan flops have no asynchronous
 reset, so no other flop has one. After the input rises, ``rst_n_ready`` ends after 2 cycles and
-``rst_n_logic`` after 4, and the ports take transfers again from then. In test mode the input is
+``rst_n_logic`` at the 4th rising edge, and the ports can take a transfer from the 5th. In test mode the input is
 held inactive, so that a reset pulsed in test mode clears no flop, and both outputs are held
 inactive so that scan shift is not disturbed.
 
@@ -328,11 +328,13 @@ synchronizer and the level handshakes with the core domain, which need no synchr
 
 The FIFO pointers are never cleared by one side's reset alone, because a Gray pointer that jumps
 across a synchronizer is read as garbage. They are cleared only when both ``core_rst_n`` and
-``tx_rst_n`` are asserted, and then by a request and acknowledge between the two sides. Once
+``tx_rst_n`` are low together for at least 48 ``tx_clk`` cycles (66 ``core_clk`` cycles), and then
+by a request and acknowledge between the two sides. Once
 started, the handshake completes on both sides even if one reset ends first, and the side that
 has left reset keeps its port closed until it has. The tx side ignores the synchronized write
 pointer until the handshake ends, by which time the synchronizer holds the cleared value. At
-power-up all three resets are asserted together for at least their minimum lengths.
+power-up all three resets are asserted together for at least their minimum lengths, with that
+overlap of ``core_rst_n`` and ``tx_rst_n``.
 
 When the core reset cuts a frame that is partly written, the write side keeps its pointer and
 writes one abort entry, a last beat with ``user`` set, so the MAC sees the frame end with
