@@ -30,7 +30,7 @@ SETTINGS := flow/lib/platform.tcl $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/clock.tcl
 SDC_FILES := $(wildcard flow/$(FLOW_BLOCK).*.sdc)
 SESSION := flow/lib/common.tcl flow/lib/openroad.sh $(SETTINGS) $(BLOCK_DIR)/repair.sdc $(SDC_FILES) $(FLOW_THREADS)
 
-.PHONY: all synth floorplan global_place place ci-flow check-floorplan check-floorplan-bad early picture clean-flow FORCE
+.PHONY: all synth floorplan global_place place ci-flow ci-flow-bad check-floorplan check-floorplan-bad early picture clean-flow FORCE
 
 all: place
 
@@ -95,6 +95,17 @@ ci-flow: $(FLOW_BUILD)/global_place.odb
 	CHECK_DB=$(FLOW_BUILD)/global_place.odb $(RUN_OPENROAD) scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(FLOW_BUILD)/logs/check_floorplan.log | grep -E '^(FAIL|PASS|floorplan)'
 	signoff run signoff/$(FLOW_BLOCK).toml --early $(FLOW_BUILD)/global_place.odb
+
+# The constraint checks must fail on a shift SDC that holds scan_en at 1, which leaves every register behind a
+# clock gate unclocked
+CI_SDC_BAD := tests/cases/shift_sdc_bad/$(FLOW_BLOCK).shift.sdc
+ci-flow-bad: $(FLOW_BUILD)/global_place.odb
+	@if CI_SDC=$(CI_SDC_BAD) $(RUN_OPENROAD) flow/lib/ci_checks.tcl > $(FLOW_BUILD)/logs/ci_checks_bad.log 2>&1; then \
+	  echo "the flow checks passed a shift SDC that leaves the gated registers unclocked"; exit 1; fi
+	@grep -E '^FAIL' $(FLOW_BUILD)/logs/ci_checks_bad.log
+	@grep -q '^FAIL check_setup .*unconstrained endpoints' $(FLOW_BUILD)/logs/ci_checks_bad.log \
+	  || { echo "bad shift SDC: no unconstrained-endpoint failure"; exit 1; }
+	@echo "the flow checks failed on the bad shift SDC, as they must"
 
 # A check reads its files as they stand and has no prerequisite, so that it never rebuilds a stage.
 # A missing file fails it.

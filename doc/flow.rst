@@ -179,7 +179,9 @@ Checks
 placed database and fails on a warning while the SDC is read (an object that matches nothing), on
 an unconstrained endpoint or a clock problem found by ``check_setup``, on a macro that is not fixed,
 not ``R0`` or ``MY``, off the manufacturing grid, outside the core or overlapping another, and on a
-supply pin without a net or a supply grid that does not reach the macros. It then runs the floorplan check below and
+supply pin without a net or a supply grid that does not reach the macros. ``make ci-flow-bad``
+must see it fail on ``tests/cases/shift_sdc_bad``, a shift SDC that holds scan_en at 1, which leaves
+every register behind a clock gate unconstrained. ``make ci-flow`` then runs the floorplan check below and
 ``signoff run --early`` on the same database.
 
 ``scripts/check_floorplan.tcl`` holds a placed database to the floorplan and scan targets:
