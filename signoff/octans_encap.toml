@@ -85,6 +85,11 @@ what = "unread_input"
 names = ["fp_desc_tlast", "xp_desc_tlast"]
 reason = "a descriptor is exactly two beats, which the engine counts, so desc_tlast is not checked"
 
+# Known bad input of the bench: the reset synchronizer as it was before test_mode held its input inactive
+[[fault]]
+patch = "tests/cases/test_mode_reset_bad/reset_sync_clear.patch"
+fails = "bench:run/test=full_option"
+
 # Margins of release 1.2 at sign-off, beside the specification's limits: setup at SS in func and hold at FF
 # in func and shift
 [[goal]]
