@@ -552,3 +552,45 @@ before the first trial.
        balanced on its extracted parasitics.
      - ``make spine-places`` on every stage database, and routed skew against the tree stage's, in
        ``runs/spine-first.rst``
+
+Test mode and shift sign-off
+----------------------------
+
+Two faults found after release 1.1, one in the RTL and one in the shift-mode constraints. Both were
+mended together and the block was laid out once for both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 32 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run that covers it
+   * - T1
+     - With ``test_mode`` high, a reset input pulsed low for four ``scan_clk`` cycles cleared the
+       first two flops of its reset synchronizer, which clear asynchronously from the input
+       whatever ``test_mode`` is. When ``test_mode`` fell, each domain saw a reset of 2 to 4
+       cycles. ``tx_axis_tvalid`` fell without a handshake and the waiting frame was lost,
+       ``FORMAT1`` and the counters returned to their reset values.
+     - critical
+     - The synchronizer's flops clear from ``rst_n_in | test_mode``, so that ``test_mode`` holds
+       the input inactive as well as the outputs. No other flop is reached by a reset input.
+     - bench ``full_option``: a pulse of each reset alone and of all three in test mode, with a
+       frame held at the MAC, ``FORMAT1`` and ``FP_FRAMES`` checked after. It fails on the old
+       synchronizer (``tests/cases/test_mode_reset_bad``, a ``[[fault]]`` of the sign-off
+       configuration)
+   * - T2
+     - The shift SDC held ``scan_en`` at 1. Every clock gate takes ``scan_en`` on its test enable,
+       and the timer passes no clock edge through a clock gate whose test enable is held at 1, so
+       in sign-off's shift mode and in the hand-off shift SDC the registers behind clock gates had
+       no clock, and neither setup nor hold was checked on the chains through them. The flow checks
+       skipped the unconstrained-endpoint check for that file.
+     - critical
+     - The shift SDC leaves ``scan_en`` free and times it as an input, as the flow's own shift
+       constraints did, and the flow, sign-off and the hand-off views read the one file. The
+       unconstrained-endpoint check covers it again.
+     - ``make ci-flow`` with the shift SDC, and ``make ci-flow-bad``, which must see 12,073
+       unconstrained endpoints with ``scan_en`` held at 1 (``tests/cases/shift_sdc_bad``);
+       sign-off in shift mode of the new layout (``runs/release-1.1.1.rst``)
