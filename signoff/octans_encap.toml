@@ -18,6 +18,13 @@ sdc = ["flow/octans_encap.func.sdc"]
 name = "shift"
 sdc = ["flow/octans_encap.shift.sdc"]
 
+# West: scan enable in shift, a scan port with the scan ports' 2 ns budget. It is left free in shift so
+# that the clock gates, whose test enable it drives, pass scan_clk.
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
 # Macros: the kit's views, with the project's own simulation models
 [[macro]]
 name = "fakeram_256x128"
