@@ -74,10 +74,21 @@ $(FLOW_BUILD)/route.odb: $(STAMPS)/route.hash
 $(STAMPS)/route_fix.hash: $(FLOW_BUILD)/route.odb FORCE
 	@$(STAMP) $@ $< flow/lib/route_fix.tcl flow/lib/routed_slew.tcl $(BLOCK_DIR)/fix.tcl $(BACK_SESSION)
 
+# A step whose detailed route stops on a pin without access point (DRT-1231) is run again with that pin's
+# instance's nets routed again too, up to four times
 $(FLOW_BUILD)/route_fix.odb: $(STAMPS)/route_fix.hash
 	@for step in extract:route report:func report:shift func extract:route_fix shift; do \
-	  FIX_STEP=$$step $(RUN_OPENROAD) flow/lib/route_fix.tcl 2>&1 | tee $(FLOW_BUILD)/logs/route_fix_$${step/:/_}.log > /dev/null \
-	    || exit 1; \
+	  log=$(FLOW_BUILD)/logs/route_fix_$${step/:/_}.log; \
+	  access=$(FLOW_BUILD)/reports/route_fix_access_$$step.txt; \
+	  rm -f $$access; \
+	  for attempt in 1 2 3 4; do \
+	    FIX_STEP=$$step $(RUN_OPENROAD) flow/lib/route_fix.tcl > $$log 2>&1 && break; \
+	    pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $$log); \
+	    if [ -z "$$pin" ] || [ $$attempt = 4 ] || grep -qxF "$$pin" $$access 2>/dev/null; then tail -3 $$log; exit 1; fi; \
+	    echo "route_fix $$step: no access point for $$pin, attempt $$((attempt + 1)) routes its instance's nets again"; \
+	    cp $$log $$log.$$attempt; \
+	    echo "$$pin" >> $$access; \
+	  done; \
 	done
 	@cat $(FLOW_BUILD)/reports/route_func.txt $(FLOW_BUILD)/reports/route_shift.txt $(FLOW_BUILD)/reports/route_fix.txt
 

@@ -112,6 +112,29 @@ foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
   if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets $name $net }
 }
 close $file
+# A pin that the detailed router found without an access point in an earlier attempt of this step
+# (DRT-1231, on a net that the repair had not touched) has the wires of its instance's signal nets removed
+# too, and they are routed again with the rest
+set access_pins $build/reports/route_fix_access_$mode.txt
+if {[file exists $access_pins]} {
+  set file [open $access_pins]
+  set pins [split [string trim [read $file]] \n]
+  close $file
+  # The router writes names with escaped brackets, and the database may hold them either way
+  set by_name {}
+  foreach inst [$block getInsts] { dict set by_name [string map {\\ {}} [$inst getName]] $inst }
+  foreach pin $pins {
+    set inst_name [string map {\\ {}} [file dirname $pin]]
+    if {![dict exists $by_name $inst_name]} { error "no instance $inst_name for the pin $pin without access point" }
+    set inst [dict get $by_name $inst_name]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      dict set nets [$net getName] $net
+      puts "pin without access point $pin: net [$net getName] routed again"
+    }
+  }
+}
 foreach name [dict keys $nets] {
   set driver [[dict get $nets $name] getFirstOutput]
   if {$driver ne "NULL" && [string match *_spine_* [[$driver getInst] getName]]} { dict unset nets $name }
