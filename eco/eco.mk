@@ -72,13 +72,26 @@ eco: $(ECO_FLOW)/route_eco.odb
 $(ECO_STAMPS)/eco.hash: $(ECO_FLOW)/eco_cones.tcl $(ECO_RELEASE)/final.odb FORCE
 	@$(STAMP) $@ $^ $(ECO_RELEASE)/final.spef flow/lib/functional_eco.tcl $(ECO_DIR)/eco.tcl $(BACK_SESSION)
 
+# A step whose detailed route stops on a pin without access point (DRT-1231) is run again from the reports as they
+# were before it, with that pin's instance's nets routed again too, up to four times
 $(ECO_FLOW)/route_eco.odb: $(ECO_STAMPS)/eco.hash
 	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
 	@rm -f $(ECO_FLOW)/reports/eco_times.txt
 	@for step in $(ECO_STEPS); do \
 	  start=$$(date +%s); \
-	  ECO_STEP=$$step $(ECO_ENV) $(RUN_OPENROAD) flow/lib/functional_eco.tcl 2>&1 \
-	    | tee $(ECO_FLOW)/logs/eco_$$step.log > /dev/null || exit 1; \
+	  log=$(ECO_FLOW)/logs/eco_$$step.log; \
+	  access=$(ECO_FLOW)/eco_access_$$step.txt; \
+	  rm -f $$access; \
+	  rm -rf $(ECO_FLOW)/reports.step && cp -a $(ECO_FLOW)/reports $(ECO_FLOW)/reports.step; \
+	  for attempt in 1 2 3 4; do \
+	    ECO_STEP=$$step $(ECO_ENV) $(RUN_OPENROAD) flow/lib/functional_eco.tcl > $$log 2>&1 && break; \
+	    pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $$log); \
+	    if [ -z "$$pin" ] || [ $$attempt = 4 ] || grep -qxF "$$pin" $$access 2>/dev/null; then tail -3 $$log; exit 1; fi; \
+	    echo "ECO $$step: no access point for $$pin, attempt $$((attempt + 1)) routes its instance's nets again"; \
+	    cp $$log $$log.$$attempt; \
+	    rm -rf $(ECO_FLOW)/reports && cp -a $(ECO_FLOW)/reports.step $(ECO_FLOW)/reports; \
+	    echo "$$pin" >> $$access; \
+	  done; \
 	  echo "$$step $$(( $$(date +%s) - start )) s" >> $(ECO_FLOW)/reports/eco_times.txt; \
 	done
 	@python3 -c 'import sys, tomllib; goals = tomllib.load(open(sys.argv[1], "rb"))["goal"]; \

@@ -471,6 +471,27 @@ foreach name [lsort -unique [split [string trim [read [set file [open $nets_file
   dict set nets $name $net
 }
 close $file
+
+# A pin that the detailed router found without an access point in an earlier attempt of this step
+# (DRT-1231) has its instance's signal nets routed again too
+set access_pins $build/eco_access_$step.txt
+if {[file exists $access_pins]} {
+  set pins [split [string trim [read [set file [open $access_pins]]]] \n]
+  close $file
+  # The router writes names with escaped brackets, and the database may hold them either way
+  set by_name {}
+  foreach inst [$block getInsts] { dict set by_name [string map {\\ {}} [$inst getName]] $inst }
+  foreach pin $pins {
+    set inst_name [string map {\\ {}} [file dirname $pin]]
+    if {![dict exists $by_name $inst_name]} { error "no instance $inst_name for the pin $pin without access point" }
+    foreach iterm [[dict get $by_name $inst_name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      dict set nets [$net getName] $net
+      puts "pin without access point $pin: net [$net getName] routed again"
+    }
+  }
+}
 set report [open $build/reports/functional_eco.txt a]
 if {[dict size $nets]} {
   set destroyed 0
