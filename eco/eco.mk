@@ -95,7 +95,7 @@ $(ECO_FLOW)/route_eco.odb: $(ECO_STAMPS)/eco.hash
 	  echo "$$step $$(( $$(date +%s) - start )) s" >> $(ECO_FLOW)/reports/eco_times.txt; \
 	done
 	@python3 -c 'import sys, tomllib; goals = tomllib.load(open(sys.argv[1], "rb"))["goal"]; \
-	  print("goals: " + ", ".join("%s at most %s" % (goal["figure"], goal["max"]) for goal in goals))' \
+	  print("goals: " + ", ".join("%s %s %s" % (goal["figure"], "at most" if "max" in goal else "at least", goal.get("max", goal.get("min"))) for goal in goals))' \
 	  $(ECO_CONFIG) >> $(ECO_FLOW)/reports/functional_eco.txt
 	@cat $(ECO_FLOW)/reports/functional_eco.txt
 
