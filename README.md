@@ -70,23 +70,24 @@ figures above are release 1.0.1's and 1.1's, from the commits they name. Its tri
 
 ## Open
 
-- `signoff/pending` lists the four margin goals of release 1.2 (10 ps of setup at SS and 5 ps of hold at
-  FF, in both configurations), with release 1.1's figures: setup +2.2 ps and +0.5 ps, shift hold +1.9 ps
-  and +1.8 ps.
-- core_clk skew at SS is 74.3 ps against 80 in release 1.0.1. In the spine trials the spine comes out
-  within 8.4% of its pin spread on every net and the tree stage at 57.7 ps, but no trial has yet reached
-  the routed repair, so the routed skew and the figures after detailed route are not measured
-  ([runs/spine-first.rst](runs/spine-first.rst), review rows S1 to S4 and C6 in
-  [doc/design_review.rst](doc/design_review.rst)).
-- The view scripts now carry OCV on the clock insertion attributes and on the reset and scan arcs, with a
-  view check that holds them to the flat timing ([doc/integration.rst](doc/integration.rst)). The
-  committed views are still release 1.0.1's and 1.1's, made without it, so `check-view-ocv` fails on them
-  until release 1.2 renews them.
-- The ECO's hold repair of its own paths to 6 ps has been run on release 1.0.1's base only
-  ([runs/eco-margins.rst](runs/eco-margins.rst)).
-- Releases 1.0.1 and 1.1 were rebuilt on a second machine of the same kind, with every stage database equal
-  but one global-route database 20 bytes longer, whose cause was not reproduced here
-  (`runs/rebuild-elsewhere.rst`). The global-route stage's checksum now covers its DEF and guides.
+Run `release-1.1.1` ([runs/release-1.1.1.rst](runs/release-1.1.1.rst)) laid the block out again from synthesis
+for two repairs: the reset synchronizers hold their input inactive in test mode (review row T1), and the
+shift SDC leaves `scan_en` free, so that sign-off and the hand-off shift view time the registers behind the
+clock gates (row T2). It is not signed off, and the figures in the table above are still release 1.0.1's.
+
+- Base, `SIGNOFF FAIL`: 26 checks passed. Setup +10.3 ps at SS, hold +8.1 ps at FF in func and in shift,
+  64,908 endpoints timed (52,273 before). Open, in `signoff/pending`:
+  - `crossings`: 2,206 shift-mode crossings from the functional inputs to registers on scan_clk, which
+    the clock gates hid while `scan_en` was held at 1.
+  - `electrical`: 22 clock-gate SE pins on the scan enable tree over the slew limit (0.403 ns against 0.32).
+- `rebuilt` failed on release 1.0.1's views. This run's base views are now committed, so a rerun in
+  that build should pass it; no such rerun was made.
+- `check-views` failed on the new views, and its cause was not read.
+- The ECO of release 1.1 on the new base stopped after its route, at the line that prints its goals (mended).
+  Its final database, views and sign-off are not made, and `views/desc_framing` is still release 1.1's.
+- The interface specification and integration notes now state the port behaviour that had been left open (commit 0bb2041).
+- Release 1.2's items (routed skew, spine-places, the eastern path) are unchanged. One spine net lost its wire
+  in global route in this run and was routed again by the detailed router, at +4.6% of its pin spread.
 
 ## Building and testing
 
