@@ -20,16 +20,16 @@ octans_encap_desc_framing,bench_full_option_cycles,7
 octans_encap_desc_framing,bench_saturated_end_ns,7465.96
 octans_encap_desc_framing,bench_saturated_start_ns,2568.68
 octans_encap_desc_framing,bench_tx_line_rate_pct,100
-octans_encap_desc_framing,cell_area_um2,11186.5
+octans_encap_desc_framing,cell_area_um2,11227.4
 octans_encap_desc_framing,core_area_um2,33547.5
 octans_encap_desc_framing,die_area_um2,37601
-octans_encap_desc_framing,excepted_endpoints,4720
-octans_encap_desc_framing,exceptions,24
-octans_encap_desc_framing,hold_slack_ns,0.001801
+octans_encap_desc_framing,excepted_endpoints,4716
+octans_encap_desc_framing,exceptions,23
+octans_encap_desc_framing,hold_slack_ns,0.008098
 octans_encap_desc_framing,max_delays_ns,11.1035
 octans_encap_desc_framing,period_ns,0.941176
-octans_encap_desc_framing,power_mw,84.7659
-octans_encap_desc_framing,setup_slack_ns,0.000531
-octans_encap_desc_framing,synth_cells,68017
-octans_encap_desc_framing,timed_endpoints,52289
-octans_encap_desc_framing,wire_length_um,682371
+octans_encap_desc_framing,power_mw,84.8359
+octans_encap_desc_framing,setup_slack_ns,0.010374
+octans_encap_desc_framing,synth_cells,68020
+octans_encap_desc_framing,timed_endpoints,64928
+octans_encap_desc_framing,wire_length_um,683839
