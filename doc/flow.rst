@@ -268,8 +268,11 @@ extracts the detailed route's database, and the next two time it in func and in 
 (``route_func.txt``, ``route_shift.txt``), the figures before any routed repair. The fourth reads the
 parasitics in func mode, builds the global routes again, and then gives the driver of each pin over its
 slew limit the next larger buffer (up to three rounds; ``repair_design`` estimates each net it reads
-again without its routed wires and changed nothing here), and repairs hold at FF to a margin of 8 ps with
-the HB delay cells and buffers (``flow/octans_encap/fix.tcl``). Every other cell is locked while the new
+again without its routed wires and changed nothing here). A driver still listed after that has no
+larger buffer. A gate or scan flop then takes its next drive strength (SDFHx1 to SDFHx2, which has the
+same pins), and the largest buffer hands its loads to new BUFx12f cells, one at the centre of each
+group of loads about 40 um across (``route_fix_split_span_um``). The session then repairs hold at FF
+to a margin of 8 ps with the HB delay cells and buffers (``flow/octans_encap/fix.tcl``). Every other cell is locked while the new
 and resized ones are legalized, the wires of the nets that they touch are removed, and global and
 detailed route run incrementally, so that every other wire stays as it was. The last two sessions
 extract the repaired database and repair shift hold at FF to 8 ps in the same way. The report counts as
@@ -353,6 +356,9 @@ root and whose bench runs read the copy's cases (``+cases=DIR``). ``eco/eco.mk``
 #. Steps ``extract``, ``routed_func`` and ``routed_shift``: the ECO's database is extracted, hold on
    its own paths is repaired again to 6 ps in each mode on those parasitics, and only the nets that
    this repair changed are routed again; with nothing changed no second route runs.
+#. ``flow/lib/eco_setup.tcl``, steps ``setup_extract`` and ``setup_swap``: the ECO's database is
+   extracted again, and every cell on a path under 10 ps of setup at SS in func takes the next faster
+   threshold flavour, as in the release's routed ECO. No cell moves and no wire changes.
 #. ``make eco-final``, ``eco-gds`` and ``eco-views``: the release's fill, timing, GDS and view scripts
    on the ECO's database, in ``build/eco/desc_framing/flow``.
 

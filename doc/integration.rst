@@ -303,8 +303,8 @@ cycle, and it also enables every clock gate. Data is taken at ``scan_in`` and ch
 ``scan_out`` on the rising edge of ``scan_clk``, with 2 ns outside the block on either side at up
 to 200 MHz. The resets have no effect while ``test_mode`` is 1.
 
-Ten chains have 749 flops and six have 750, 11,990 in all. Every scan flop (``SDFHx1``) has an
-inverting output, so a chain of odd length gives the complement of what was shifted in. A chain
+Ten chains have 749 flops and six have 750, 11,990 in all. Every scan flop (``SDFHx1`` or ``SDFHx2``) has
+an inverting output, so a chain of odd length gives the complement of what was shifted in. A chain
 keeps to one clock domain except at a lockup latch (``DLLx1``), which is clocked like the flop
 before it and does not invert.
 

@@ -71,7 +71,8 @@ from = ["tx_rst_n"]
 to = ["u_tx_reset.async_stage1", "u_tx_reset.async_stage2"]
 reason = "asynchronous assertion, release through the tx reset synchronizer"
 
-# Scan shift: the functional inputs have no input delay against scan_clk, so sign-off takes them as asynchronous
+# Scan shift: sign-off takes the functional inputs as asynchronous, since the shift SDC bounds them by a maximum
+# delay of one scan_clk period and sets no hold relation for them
 [[crossing]]
 scheme = "other"
 modes = ["shift"]
@@ -119,7 +120,7 @@ min = 0.010
 figure = "hold_slack_ns"
 min = 0.005
 
-# Hand-off views of the closing run, compared with each rebuild
+# Hand-off views of the release, compared with each rebuild
 [[rebuilt]]
 committed = "views/octans_encap.lef"
 built = "build/flow/views/octans_encap.lef"

@@ -125,7 +125,8 @@ from = ["tx_rst_n"]
 to = ["u_tx_reset.async_stage1", "u_tx_reset.async_stage2"]
 reason = "asynchronous assertion, release through the tx reset synchronizer"
 
-# Scan shift: the functional inputs have no input delay against scan_clk, so sign-off takes them as asynchronous
+# Scan shift: sign-off takes the functional inputs as asynchronous, since the shift SDC bounds them by a maximum
+# delay of one scan_clk period and sets no hold relation for them
 [[crossing]]
 scheme = "other"
 modes = ["shift"]
@@ -149,7 +150,7 @@ names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
 reason = "every register is a 32-bit word, so the two byte-address bits are not decoded"
 
 
-# Hand-off views of release 1.1, compared with each rebuild
+# Hand-off views of the ECO, compared with each rebuild
 [[rebuilt]]
 committed = "views/desc_framing/octans_encap.lef"
 built = "build/eco/desc_framing/flow/views/octans_encap.lef"

@@ -2,8 +2,6 @@
 # each cell on a path under the setup margin one threshold flavour faster. A flavour has the same size and pins,
 # so no cell moves and no wire changes. One step (ECO_STEP) a session: 'setup_extract' writes the parasitics
 # and saves nothing, since extraction drops the router's patches; 'setup_swap' swaps and saves the database.
-# The ECO in release-1.1.2 left one endpoint of its own cones, u_ingress.frame_source from xp_desc_tvalid, at
-# -0.2 ps, where the release's routed ECO had set every endpoint to +10 ps.
 source flow/lib/common.tcl
 source flow/lib/corners.tcl
 source flow/lib/corner_report.tcl
