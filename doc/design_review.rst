@@ -593,4 +593,5 @@ mended together and the block was laid out once for both.
        unconstrained-endpoint check covers it again.
      - ``make ci-flow`` with the shift SDC, and ``make ci-flow-bad``, which must see 12,073
        unconstrained endpoints with ``scan_en`` held at 1 (``tests/cases/shift_sdc_bad``);
-       sign-off in shift mode of the new layout (``runs/release-1.1.1.rst``)
+       sign-off in shift mode of the new layout, with every register timed and the functional
+       inputs listed as a shift-mode crossing (``runs/release-1.1.2.rst``)

@@ -1,10 +1,12 @@
 Octans-ENCAP releases
 =====================
 
-Every release of Octans-ENCAP is built on RTL 18044df, with the windowed packer. Release 1.0 signed
-it off flat, release 1.0.1 routed the same synthesis netlist and placement again in a fixed OpenROAD
+Every release of Octans-ENCAP is built on RTL 18044df, with the windowed packer, and release 1.1.2
+on its one later change. Release 1.0 signed it off flat, release 1.0.1 routed the same synthesis netlist and placement again in a fixed OpenROAD
 environment and gave views that a chip team can sign off with, and release 1.1 delimits descriptors
-by ``desc_tlast`` as a functional ECO on release 1.0.1's final database. The repository keeps branch
+by ``desc_tlast`` as a functional ECO on release 1.0.1's final database. Release 1.1.2 holds the reset
+inputs inactive in test mode (RTL 98719f5) and times shift with ``scan_en`` free, on a new layout with
+release 1.1's ECO applied to it. The repository keeps branch
 ``main`` only, so each release is named by its commit.
 
 .. list-table::
@@ -31,6 +33,29 @@ by ``desc_tlast`` as a functional ECO on release 1.0.1's final database. The rep
        checkout
      - descriptors delimited by ``desc_tlast``, as a functional ECO on release 1.0.1's final
        database
+   * - 1.1.2
+     - fa6a6ba
+     - ``release-1.1.1`` through detailed route, then ``release-1.1.2``
+     - reset inputs held inactive in test mode, shift SDC with ``scan_en`` free, a new layout with
+       release 1.1's ECO applied to it
+
+Release 1.1.2
+-------------
+
+Release 1.1.2 carries two repairs on the flow of release 1.2. The reset synchronizers clear their
+first two flops from ``rst_n_in | test_mode``, so a reset pulsed in test mode clears no flop (review
+row T1, RTL 98719f5), and the shift SDC leaves ``scan_en`` free, so that sign-off and the hand-off
+shift view time the registers behind the clock gates (row T2). Its base was laid out from synthesis
+by run ``release-1.1.1`` and finished by run ``release-1.1.2`` (``runs/release-1.1.2.rst``), which
+made the routed repair and every later stage again in a copy of that build, at 1a5686b and
+``FLOW_THREADS=12``. Release 1.1's ECO was applied to the new base in the same make.
+
+- Base: **SIGNOFF PASS**, 30 checks passed under ``--record``. Setup +10.2 ps at SS, hold +8.2 ps in
+  func and +8.1 ps in shift at FF, 64,908 endpoints timed. Views committed as 78cbbe7.
+- ECO: **SIGNOFF PASS**, 30 checks passed under ``--record``, made by ``make eco-signoff`` at
+  b7a00bf. 82 cells added and 22 removed, 18 cells one flavour faster in the routed setup step;
+  setup +10.4 ps at SS, hold +8.1 ps at FF in both modes, 64,928 endpoints timed. Views committed as
+  fa6a6ba.
 
 Release 1.2
 -----------

@@ -10,8 +10,9 @@ Causes and fixes
 ----------------
 
 ``crossings`` listed 2,206 shift-mode crossings from 22 functional inputs to registers on scan_clk.
-The shift SDC gives those inputs no delay against scan_clk, so sign-off takes them as asynchronous,
-and the clock gates had hidden the paths while ``scan_en`` was held at 1. In shift the tester holds
+The shift SDC bounds those inputs by a maximum delay of one scan_clk period and sets no hold relation
+for them, so sign-off takes them as asynchronous, and the clock gates had hidden the paths while
+``scan_en`` was held at 1. In shift the tester holds
 them steady and they reach each scan flop only through the data input that ``scan_en`` deselects.
 Both sign-off configurations now list them in one ``[[crossing]]`` of scheme ``other`` for the
 shift mode alone (1a5686b). ``signoff run --only crossings`` on release-1.1.1's netlist then passed
@@ -110,3 +111,133 @@ Project checks on the base: check-back passed (routed core_clk insertion 305.0 p
 SS, 248.5 and 55.7 at TT, 220.8 and 53.5 at FF; core/cfg skew at 604 crossing registers at most 52.2
 ps; hold buffers 3.76% of the cell area; SLVT 10.4% of cells), and check-back-bad failed on each of
 its bad cases as it must.
+
+Project checks in the make, besides: check-floorplan, check-scan (16 chains, shift simulation with 0
+mismatches over 1,006 cycles), four-state and check-views-bad passed. check-views failed on the
+hand-off func SDC alone: every view pin, read, label, OCV and scan check passed, and so did the
+shift SDC, but 844 port slacks of the func SDC differ from the flow SDC's by 1.16 ps at SS and 1.01
+ps at FF, against the check's 1 ps::
+
+    FAIL slack: fp_axis_tlast hold slack 131.44 ps with the hand-off SDC, 132.60 ps with the flow SDC
+    hand-off SDC check func SS: 844 failures
+
+The hand-off SDC keeps one reference register for core_clk at all three corners, since OpenSTA has
+one reference pin for a budget. Sign-off picks the register nearest the mean arrival at each corner,
+and on this layout the best common register lies within 1.16 ps of those picks (0.22 ps in release
+1.0.1), as its comment in ``views/octans_encap.func.sdc`` states. It is not mended.
+
+Functional ECO
+--------------
+
+The make then applied release 1.1's ECO to the new base. Its routed steps met hold, but left one of
+its own paths short of setup at SS::
+
+    Startpoint: xp_desc_tvalid (input port clocked by core_clk)
+    Endpoint: u_ingress.frame_source$_DFF_P_
+                                  -0.2   slack (VIOLATED)
+
+The path runs through the ECO's copied gates and five release gates of RVT, and the ECO had no setup
+step after its route, where the release has its routed ECO. The make was stopped there, before the
+ECO's sign-off. b7a00bf adds ``flow/lib/eco_setup.tcl``: after the ECO's hold steps, the database is
+extracted again, and every cell on a path under 10 ps at SS takes the next faster flavour. On a copy
+of the ECO's database it swapped 18 cells and gave +10.4 ps. ``make eco-signoff FLOW_THREADS=12
+SIGNOFF_ARGS=--record`` at b7a00bf in the same build then made the ECO again with the new step.
+
+The ECO's steps, as the make reported them::
+
+    netlist: 79 cells added (73 copied, 4 registers, 2 port buffers), 22 removed, 125 nets touched
+    route: 128 nets routed again (44 had wires), 0 violations after detailed route
+    ECO: 82 cells added, 22 removed, 0 resized; own paths' hold repaired to 6 ps at FF in func and 6 ps in shift
+    routed setup, func mode, SS, the ECO's extracted parasitics: 18 cells one flavour faster, 0 endpoints under 10 ps after
+
+``signoff run signoff/octans_encap_desc_framing.toml --record`` in the make::
+
+    SIGNOFF PASS octans_encap_desc_framing: 30 passed; not applicable: antenna, levels, faults, record
+
+Setup is +10.4 ps at SS. Hold at FF is +8.1 ps in func and in shift; at SS and TT it is +40.8 and
++22.2 ps on core_clk. 64,928 endpoints are timed, the cell area is 11,227.4 um2 and power 84.8 mW (an
+estimate). The make's checkout was not kept, so its rows of ``runs/signoff.csv`` were written again
+by the same command, with an ``--out`` of its own, on the same build at b7a00bf with the ECO's views
+in the tree: SIGNOFF PASS with the same 17 figures. Views and rows are committed as fa6a6ba.
+
+.. list-table:: The ECO, against release 1.1's (``runs/signoff.csv`` before and after fa6a6ba)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.1
+     - release-1.1.2
+   * - setup at SS
+     - +0.5 ps
+     - +10.4 ps
+   * - hold at FF
+     - +1.8 ps
+     - +8.1 ps
+   * - timed endpoints
+     - 52,289
+     - 64,928
+   * - timing exceptions
+     - 24
+     - 23
+   * - cell area
+     - 11,186.5 um2
+     - 11,227.4 um2
+
+Project checks on the ECO's database (``make eco-checks`` in the make): check-back (core_clk 305.1 ps
+and 64.3 ps at SS; core/cfg skew at most 52.3 ps; hold buffers 4,132, 3.76% of the cell area; SLVT
+10.5% of 79,174 cells), check-floorplan (its utilization item skipped, since the ECO has no placement
+stage), check-scan (16 chains of 749 to 753 flops, 11,994 in all, 0 mismatches over 1,009 shift
+cycles), check-views and four-state passed. The ECO's hand-off func SDC agrees with the flow SDC
+within 0.21 ps at SS and FF, so the base's check-views miss above is not seen here.
+check-views-bad and check-back-bad are not part of ``make eco-checks`` and were not run on it.
+
+Databases
+---------
+
+Stage databases by MD5 and size in bytes (``make stage-checksums``, ``make eco-stage-checksums``).
+Base::
+
+    synth.v                  04e7eb68d97ecc77b52f1846937baa32      9,187,512
+    floorplan.odb            224b1ea599d03e9b4a8f87836469df99     44,437,206
+    global_place.odb         aaaf163c5322fa4a6ff4a87f1e867f08     44,437,716
+    place.odb                99610729f6ae468aa34322dca9558b70     46,571,831
+    cts_spine.odb            f236ba49eb1b8678fa9dd35192a75f95     56,816,115
+    cts_tree.odb             dd5ed9ae159221ae23a02cd21ab78894     57,163,944
+    cts.odb                  47c649a4a67dde5cc0b4c2899d77d37e     57,965,891
+    cts_shift.odb            094088d43ab9ca8e90344f6be9b27c80     57,537,269
+    global_route.def         c07f23abe6c5892063cc69fa90c45e2f     30,736,359
+    global_route.guide       be8b4d32bfe37cb07ae6213e164c43ab     24,708,908
+    route.odb                5325eb8a8733cb423c117320cf6ce150    138,670,774
+    route_fix.odb            43534a8ae2849f4d3a0b83c6f6f470b4    139,112,419
+    route_eco.odb            ee648344e705e8684d952384887b4761    139,112,631
+    final.odb                82c4545bd0780928e2acee84489dea3b    224,504,264
+    final.gds                7ef74df2d9c04500608e9177b49de331    146,902,384
+    views/octans_encap.v     8d835557a2f6405924f148b8920e76c2     12,286,702
+
+ECO::
+
+    synth.v                  f8359e562f3ef4a134648da7a1860adc      9,205,336
+    eco_netlist.odb          ba00a1da5cc606f4227f469b10d287a6    153,071,213
+    eco_func.odb             e9cbcd9afea951d0444552edcfdabc7b    153,072,206
+    eco_route.odb            cdacaadd612279d021b402cf32dae836    153,319,802
+    eco_routed_func.odb      cdacaadd612279d021b402cf32dae836    153,319,802
+    route_eco.odb            537cb8d8d767aea1889f90f3f04f3c2b    153,319,886
+    final.odb                2697baa01967601d4da5b3381e59269f    224,730,919
+    final.gds                d3e571a2257e1f08f5321ad4d4d1af44    147,024,938
+    views/octans_encap.v     c663a8f7be64ed6764dcab866dd8d104     12,291,390
+
+Bench after the run
+-------------------
+
+The base's sign-off drew 30 mutants and 20 in control logic, and caught 29 and 18. The new survivor
+holds ``test_mode`` at 0 in the cfg reset synchronizer's ``rst_n_logic``. ``full_option`` now reads
+and writes ``ID`` in test mode with ``cfg_rst_n`` held low (e3327b2), which the interface
+specification allows, and fails on that mutant with 3 errors (a ``[[fault]]`` case). ``signoff run
+--only lock,bench,faults,gatesim`` on this run's database at e3327b2 passed all four, among them 24
+gate-level runs.
+
+Not run
+-------
+
+``signoff run --release``, ``make spine-places``, the shift-mode figures with the old SDC on this
+layout (release 1.0.1's stand as the "before"), and a whole sign-off of the base with the new bench.

@@ -9,43 +9,43 @@ four 64x64 two-clock register files, a 1.0625 GHz core clock, and is signed off 
 
 <img src="runs/octans_encap_routed.png" width="640" alt="Routed octans_encap: signal layers M2 to M7 of the GDS">
 
-The routed signal layers of release 1.0.1's GDS (run `release-1.0.1`, commit 681df54). The template store's
+The routed signal layers of the release's GDS (run `release-1.1.2`, commit 1a5686b). The template store's
 three SRAM pairs are at the west end and the four FIFO macros at the east. The merge unit's M7 wire (olive)
 still marks the densest spot, just west of the middle; the route is clean.
 
 ## Targets and figures
 
-The figures are those of release 1.0.1, from run `release-1.0.1`
-([runs/release-1.0.1.rst](runs/release-1.0.1.rst)), wherever a row names no other run. Its layout was made by
-`make gds` on a clean checkout of 681df54 at 12 threads. Its views were committed as 22b13e9, and
-`make signoff FLOW_THREADS=12 SIGNOFF_ARGS=--release` in the same build at 22b13e9 gives **SIGNOFF PASS**
-(30 checks passed, `rebuilt` and `record` among them), with `signoff/pending` empty and every project check
-passing in the same make. Run `release-1.1-make` ([runs/release-1.1-make.rst](runs/release-1.1-make.rst)) is
-one `make signoff FLOW_THREADS=12 SIGNOFF_ARGS=--record` on a clean checkout of f950ce5, the latest release,
-which took 3 hours 53 minutes. It rebuilt release 1.0.1's stage databases byte for byte, and gave **SIGNOFF PASS** for
-`octans_encap` and for `octans_encap_desc_framing`. Every project check on both passed, and it wrote
-`runs/signoff.csv` unchanged for both. That file holds the sign-off's own figures.
+The figures are those of run `release-1.1.2` ([runs/release-1.1.2.rst](runs/release-1.1.2.rst)), wherever a
+row names no other run. It carries two repairs: the reset synchronizers hold their input inactive in test mode,
+and the shift SDC leaves `scan_en` free, so that the registers behind the clock gates are timed in shift. The
+layout is run `release-1.1.1`'s ([runs/release-1.1.1.rst](runs/release-1.1.1.rst)) through detailed route,
+made from synthesis at d6a5057, and `make signoff FLOW_THREADS=12 SIGNOFF_ARGS=--record` at 1a5686b in a copy
+of that build made the routed repair and everything after it again. The base gave **SIGNOFF PASS** (30 checks
+passed), with its views committed as 78cbbe7 and `rebuilt` comparing them. Release 1.1's ECO on this
+base, made again with its routed setup step by `make eco-signoff FLOW_THREADS=12 SIGNOFF_ARGS=--record` at
+b7a00bf, gave **SIGNOFF PASS** as well (30 checks passed; setup +10.4 ps at SS, hold +8.1 ps at FF, 64,928
+endpoints timed), with its views committed as fa6a6ba.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| about 50,000 cells, `OPT_WORDS` 16 to 24 nearest it | 71,689 cells at 16 words (76,479 at 20, 80,063 at 24): `OPT_WORDS` = 16. 67,813 cells on the current RTL, with the windowed packer (75,021 before it), 36% above the plan; 78,694 placed cells in the final database | `opt-words`, 5aac172; `release-1.0.1`, 681df54 |
-| full-option packet, 64-byte inner frame under IPv6, at most 7 cycles at 16 option words | 7.00 cycles (16-word area, 198 bytes) | `release-1.0.1` sign-off bench, 22b13e9 |
-| MAC line rate 100% under saturation | 100.00% | `release-1.0.1` sign-off bench, 22b13e9 |
+| about 50,000 cells, `OPT_WORDS` 16 to 24 nearest it | 71,689 cells at 16 words (76,479 at 20, 80,063 at 24): `OPT_WORDS` = 16. 67,816 cells on the current RTL, with the windowed packer (75,021 before it), 36% above the plan; 79,119 placed cells in the final database | `opt-words`, 5aac172; `release-1.1.2`, 1a5686b |
+| full-option packet, 64-byte inner frame under IPv6, at most 7 cycles at 16 option words | 7.00 cycles (16-word area, 198 bytes) | `release-1.1.2` sign-off bench, 1a5686b |
+| MAC line rate 100% under saturation | 100.00% | `release-1.1.2` sign-off bench, 1a5686b |
 | descriptor to option area ready, at most 10 core cycles | 9 cycles, asserted in every bench run | `scripts/bench_assertions.sh`, 80aec18 |
 | shift-state update in one cycle, no bubble between packets | no bubble: 7 cycles per 7-beat packet | bench `full_option`, bbbc713 |
-| setup at SS, 0.63 V, 100 C, 5% OCV | met: +2.2 ps at SS in func, routed and extracted, after the routed ECO's swaps (-17.1 ps on 6 endpoints before them; global route left +16.1 ps); +2.01 ns in shift | `release-1.0.1`, 681df54 |
-| hold at SS, TT and FF | met: +1.9 ps at FF in shift and +4.9 ps at FF in func, the worst corner; +12.2 and +23.4 ps in func at TT and SS | `release-1.0.1`, 681df54 |
-| insertion delay at most 350 ps, skew within 80 ps, core/cfg skew at crossings within 80 ps | met. Routed, extracted, every sink: core_clk 321.8 ps and 74.3 ps at SS, 262.9 and 64.5 at TT, 232.9 and 59.8 at FF; cfg_clk 298.6, 233.0 and 198.4 ps (skew at most 38.4); tx_clk 167.5, 131.1 and 112.2 ps (skew at most 43.8); core/cfg at 604 crossing registers 50.6, 54.2 and 58.1 ps. No register over 30 um from its leaf driver (27.5 um at most). Clock slew 47.4 ps (sign-off, at most 60) | `release-1.0.1`, 681df54 |
-| hold buffers under 8% of cell area | 3.38% of standard-cell area (3,700 buffers; macro pins 0.24, shift 1.87, north inputs 0.91, rest 0.36, against plan shares of 2.5, 3, 1 and 1) | `release-1.0.1`, 681df54 |
-| 16 scan chains within 10% | 16 chains of 749 to 750 flops, 2 lockup latches; the shift simulation passes on all 16 on the final netlist (1,006 shift cycles, 0 mismatches) | `release-1.0.1`, 681df54 |
-| SLVT at most 28% of cells | 11.1% of 78,689 cells on the final database (9.0% at synthesis) | `release-1.0.1`, 681df54 |
+| setup at SS, 0.63 V, 100 C, 5% OCV | met: +10.2 ps at SS in func, routed and extracted, after the routed ECO's swaps (-16.8 ps on 10 endpoints after detailed route; global route left +2.8 ps); +1.71 ns in shift | `release-1.1.2`, 1a5686b |
+| hold at SS, TT and FF | met, with every register timed in shift: +8.1 ps at FF in shift and +8.2 ps at FF in func, the worst corner; +12.9 and +25.6 ps in func at TT and SS, +22.3 and +40.8 ps in shift | `release-1.1.2`, 1a5686b |
+| insertion delay at most 350 ps, skew within 80 ps, core/cfg skew at crossings within 80 ps | met. Routed, extracted, every sink: core_clk 305.0 ps and 64.3 ps at SS, 248.5 and 55.7 at TT, 220.8 and 53.5 at FF; cfg_clk 271.8, 212.4 and 180.8 ps (skew at most 37.8); tx_clk 165.4, 128.6 and 109.5 ps (skew at most 32.8); core/cfg at 604 crossing registers 51.3, 50.9 and 52.2 ps. No register over 30 um from its leaf driver (27.5 um at most). Clock slew 34.8 ps (sign-off, at most 60) | `release-1.1.2`, 1a5686b |
+| hold buffers under 8% of cell area | 3.76% of standard-cell area (4,129 buffers; macro pins 0.26, shift 1.75, north inputs 1.33, rest 0.40, against plan shares of 2.5, 3, 1 and 1) | `release-1.1.2`, 1a5686b |
+| 16 scan chains within 10% | 16 chains of 749 to 750 flops, 2 lockup latches; the shift simulation passes on all 16 on the final netlist (1,006 shift cycles, 0 mismatches) | `release-1.1.2`, 1a5686b |
+| SLVT at most 28% of cells | 10.4% of 79,114 cells on the final database | `release-1.1.2`, 1a5686b |
 | aspect ratio at least 3, long sides north and south | core 369.8 x 90.7 um, 4.08 | `release-1.0.1`, 681df54 |
 | starting utilization 48%, on an outline that does not grow | 47.7% of the placeable area at the floorplan, measured as the floorplan check measures it, on the fixed outline: die 378.432 x 99.360 um, 37,601.0 um2 (goal at most 37,601.1) | `release-1.0.1`, 681df54 |
-| signals on M1 to M7, supplies on M8 and M9 | met: no net above M7, supply straps on M9 only, and the routing check clean. Detailed route ended with no violation after pass 13 (30,154 after pass 0), and the routed repair's incremental route after its pass 3. Global route: no overflow | `release-1.0.1`, 681df54 |
-| static IR drop at most 3% per rail | 2.39% (16.7 mV) on the worse rail; an estimate, resting on the macros' stated power | `release-1.0.1`, 681df54 |
-| mutants: 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 (the two survivors argued in `tb/README.rst`) | `release-1.0.1`, 22b13e9 |
-| coverage 90% of lines and branches | 99.79% of lines, 99.70% of branches; in CI (`make bench-signoff`) | `release-1.0.1`, 22b13e9 |
-| DRC, LVS, antennas, power, sign-off in both modes at three corners | SIGNOFF PASS with `--release`, 30 checks passed, among them lock, rebuilt (11 views equal), record (19 figures within 2%), slack, clocks, electrical, routing, drc (no judged marker), lvs (no open, no short), power (84.8 mW at TT on the workload, an estimate), ir, sdc, constrained, exceptions and goals. Not applicable: antenna (no rules in the kit), frozen, levels, faults. Again SIGNOFF PASS from a clean checkout, with every stage database equal (29 checks under `--record`) | `release-1.0.1`, 22b13e9; `release-1.1-make`, f950ce5 |
+| signals on M1 to M7, supplies on M8 and M9 | met: no net above M7, supply straps on M9 only, and the routing check clean. Detailed route and each step of the routed repair ended with no violation. Global route: no overflow | `release-1.1.1`, d6a5057; `release-1.1.2`, 1a5686b |
+| static IR drop at most 3% per rail | 2.42% (16.9 mV) on VSS; an estimate, resting on the macros' stated power | `release-1.1.2`, 1a5686b |
+| mutants: 26 of 30, and 14 of 20 in control logic | 29 of 30, 18 of 20 in the run's draw. Two survivors are argued in `tb/README.rst`. The third, the cfg reset synchronizer's test-mode output term stuck at 0, is caught by the test-mode ID read that `full_option` gained after the run (`make bench-signoff` draw at e3327b2, and a `[[fault]]` case) | `release-1.1.2`, 1a5686b; e3327b2 |
+| coverage 90% of lines and branches | 99.79% of lines, 99.70% of branches; in CI (`make bench-signoff`) | `release-1.1.2`, 1a5686b |
+| DRC, LVS, antennas, power, sign-off in both modes at three corners | SIGNOFF PASS under `--record`, 30 checks passed, among them lock, rebuilt (11 views equal), slack, clocks, electrical, crossings, routing, drc (no judged marker), lvs (no open, no short), power (84.8 mW at TT on the workload, an estimate), ir, sdc, constrained, exceptions, goals and faults. Not applicable: antenna (no rules in the kit), frozen, levels, record (written, not compared). Release 1.1's ECO on this base: SIGNOFF PASS, 30 checks passed (setup +10.4 ps at SS, hold +8.1 ps at FF, frozen passed) | `release-1.1.2`, 1a5686b; ECO b7a00bf |
 
 Timing through the SRAMs rests on their typical-only Liberty views with a 10% derate, so every
 setup figure above is an estimate.
@@ -62,32 +62,24 @@ stage checksums, views and times are in [doc/releases.rst](doc/releases.rst), an
 | 1.0 | ae3f4be | `closing-2`, made again by `closing-3` (48399d9) | first release, RTL 18044df |
 | 1.0.1 | 22b13e9 | `release-1.0.1` | OpenROAD sessions in a fixed environment (a new routing of the same synthesis netlist and placement), Liberty views with 5% OCV as late and early views, SDC views that stand alone, checksums of every stage in the run record |
 | 1.1 | f950ce5 | `release-1.1`; `release-1.1-make`, a whole `make signoff` of f950ce5 from a clean checkout | descriptors delimited by `desc_tlast`, as a functional ECO on release 1.0.1's final database |
+| 1.1.2 | fa6a6ba | `release-1.1.1` through detailed route, then `release-1.1.2` | reset inputs held inactive in test mode, shift SDC with `scan_en` free, on a new layout with release 1.1's ECO applied to it |
 
-Release 1.2, which routes the clock spine before the signal nets, is in progress and has not been made.
-The flow on `main` after f950ce5 is release 1.2's: a whole `make signoff` of it has not been run, so the
-figures above are release 1.0.1's and 1.1's, from the commits they name. Its trials are in
-[runs/spine-first.rst](runs/spine-first.rst).
+Release 1.1.2 is laid out with the flow of release 1.2, whose clock spine is routed before the signal nets
+([runs/spine-first.rst](runs/spine-first.rst)). Release 1.2 itself, with its own record, has not been made.
 
 ## Open
 
-Run `release-1.1.1` ([runs/release-1.1.1.rst](runs/release-1.1.1.rst)) laid the block out again from synthesis
-for two repairs: the reset synchronizers hold their input inactive in test mode (review row T1), and the
-shift SDC leaves `scan_en` free, so that sign-off and the hand-off shift view time the registers behind the
-clock gates (row T2). It is not signed off, and the figures in the table above are still release 1.0.1's.
-
-- Base, `SIGNOFF FAIL`: 26 checks passed. Setup +10.3 ps at SS, hold +8.1 ps at FF in func and in shift,
-  64,908 endpoints timed (52,273 before). Open, in `signoff/pending`:
-  - `crossings`: 2,206 shift-mode crossings from the functional inputs to registers on scan_clk, which
-    the clock gates hid while `scan_en` was held at 1.
-  - `electrical`: 22 clock-gate SE pins on the scan enable tree over the slew limit (0.403 ns against 0.32).
-- `rebuilt` failed on release 1.0.1's views. This run's base views are now committed, so a rerun in
-  that build should pass it; no such rerun was made.
-- `check-views` failed on the new views, and its cause was not read.
-- The ECO of release 1.1 on the new base stopped after its route, at the line that prints its goals (mended).
-  Its final database, views and sign-off are not made, and `views/desc_framing` is still release 1.1's.
-- The interface specification and integration notes now state the port behaviour that had been left open (commit 0bb2041).
-- Release 1.2's items (routed skew, spine-places, the eastern path) are unchanged. One spine net lost its wire
-  in global route in this run and was routed again by the detailed router, at +4.6% of its pin spread.
+- `check-views` fails on the hand-off func SDC: 844 port slacks differ from the flow SDC's by 1.16 ps at SS and
+  1.01 ps at FF, against the check's 1 ps. The hand-off SDC keeps one reference register for core_clk at all
+  three corners, and on this layout the best one lies within 1.16 ps of each corner's own choice (0.22 ps in
+  release 1.0.1). The shift SDC and every other view check pass. Not mended.
+- The test-mode ID read was added to the bench after the run, so the run's own sign-off did not include it.
+  `signoff run --only lock,bench,faults,gatesim` on the run's database at e3327b2 passed all four.
+- `flow/lib/eco_setup.tcl` repeats for the ECO the flavour swap that `flow/lib/route_eco.tcl` makes for the
+  base; one step for both is left to the next layout.
+- Release 1.2's items (routed skew of the spine, spine-places, the eastern path) are unchanged. Not run on this
+  layout: `make spine-places`, `signoff run --release`, and the shift-mode figures with the old SDC (release
+  1.0.1's stand as the "before").
 
 ## Building and testing
 
