@@ -371,8 +371,9 @@ its bad case in ``tests/cases/views_bad`` (``make check-views-bad``).
    * - SDC
      - ``octans_encap.func.sdc``, ``octans_encap.shift.sdc``
      - the constraints of each mode as signed off, with every command resolved. They read no other
-       file. Port budgets count from a named register clock pin, moved by that register's offset
-       from the mean register arrival, which the file gives at each corner.
+       file. Port budgets count from a named register clock pin. Against the register nearest each
+       corner's mean arrival, the ``-max`` budgets are moved by its offset in late arrival and the
+       ``-min`` budgets by its offset in early arrival; the file states both.
    * - scan chain description
      - ``octans_encap.scan_chains``
      - the shift protocol, and for each chain its ports, length, domain segments, lockup latches

@@ -40,59 +40,59 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
 
 # North: fast-path and exception-path frames and descriptors
-# core_clk budgets count from u_merge.meta_size[6]$_SDFF_PN0_/CLK. Against the mean register arrival, ps:
-#   SS 269.2 (mean 274.0, -4.8), TT 214.3 (mean 218.9, -4.6), FF 185.9 (mean 190.5, -4.6)
-#   It arrives -4.76 ps from the register nearest each corner's own mean, within 1.16 ps early and late,
-#   so the input delays below are the budgets +4.76 ps and the output delays the budgets -4.76 ps
-set_input_delay -clock core_clk -reference_pin [get_pins {{u_merge.meta_size[6]$_SDFF_PN0_/CLK}}] -max 424.76 [get_ports {
+# core_clk budgets count from u_inserter.skid_data[192]$_DFF_P_/CLK. Against the mean register arrival, ps:
+#   SS 267.4 (mean 274.0, -6.6), TT 212.4 (mean 218.9, -6.5), FF 183.8 (mean 190.5, -6.7)
+#   Against the register nearest each corner's own mean it arrives -8.17 ps late and -4.95 ps early,
+#   within 0.85 ps, so the budgets below are moved by those offsets
+set_input_delay -clock core_clk -reference_pin [get_pins {{u_inserter.skid_data[192]$_DFF_P_/CLK}}] -max 428.17 [get_ports {
   fp_axis_tlast fp_axis_tvalid fp_desc_tlast fp_desc_tvalid {fp_axis_tdata[*]} {fp_axis_tkeep[*]}
   {fp_desc_tdata[*]} xp_axis_tlast xp_axis_tvalid xp_desc_tlast xp_desc_tvalid {xp_axis_tdata[*]}
   {xp_axis_tkeep[*]} {xp_desc_tdata[*]}
 }]
-set_input_delay -clock core_clk -reference_pin [get_pins {{u_merge.meta_size[6]$_SDFF_PN0_/CLK}}] -min 4.76 [get_ports {
+set_input_delay -clock core_clk -reference_pin [get_pins {{u_inserter.skid_data[192]$_DFF_P_/CLK}}] -min 4.95 [get_ports {
   fp_axis_tlast fp_axis_tvalid fp_desc_tlast fp_desc_tvalid {fp_axis_tdata[*]} {fp_axis_tkeep[*]}
   {fp_desc_tdata[*]} xp_axis_tlast xp_axis_tvalid xp_desc_tlast xp_desc_tvalid {xp_axis_tdata[*]}
   {xp_axis_tkeep[*]} {xp_desc_tdata[*]}
 }]
-set_output_delay -clock core_clk -reference_pin [get_pins {{u_merge.meta_size[6]$_SDFF_PN0_/CLK}}] -max 415.24 [get_ports {fp_axis_tready fp_desc_tready xp_axis_tready xp_desc_tready}]
-set_output_delay -clock core_clk -reference_pin [get_pins {{u_merge.meta_size[6]$_SDFF_PN0_/CLK}}] -min -4.76 [get_ports {fp_axis_tready fp_desc_tready xp_axis_tready xp_desc_tready}]
+set_output_delay -clock core_clk -reference_pin [get_pins {{u_inserter.skid_data[192]$_DFF_P_/CLK}}] -max 411.83 [get_ports {fp_axis_tready fp_desc_tready xp_axis_tready xp_desc_tready}]
+set_output_delay -clock core_clk -reference_pin [get_pins {{u_inserter.skid_data[192]$_DFF_P_/CLK}}] -min -4.95 [get_ports {fp_axis_tready fp_desc_tready xp_axis_tready xp_desc_tready}]
 
 # South: MAC
-# tx_clk budgets count from u_egress.u_read.g_queue[1].entry_data[72]$_DFFE_PP_/CLK. Against the mean register arrival, ps:
-#   SS 151.0 (mean 151.7, -0.8), TT 116.6 (mean 117.3, -0.7), FF 98.8 (mean 99.6, -0.8)
-#   It arrives -0.75 ps from the register nearest each corner's own mean, within 0.15 ps early and late,
-#   so the input delays below are the budgets +0.75 ps and the output delays the budgets -0.75 ps
-set_input_delay -clock tx_clk -reference_pin [get_pins {{u_egress.u_read.g_queue[1].entry_data[72]$_DFFE_PP_/CLK}}] -max 580.75 [get_ports tx_axis_tready]
-set_input_delay -clock tx_clk -reference_pin [get_pins {{u_egress.u_read.g_queue[1].entry_data[72]$_DFFE_PP_/CLK}}] -min 0.75 [get_ports tx_axis_tready]
-set_output_delay -clock tx_clk -reference_pin [get_pins {{u_egress.u_read.g_queue[1].entry_data[72]$_DFFE_PP_/CLK}}] -max 509.25 [get_ports {tx_axis_tlast tx_axis_tuser tx_axis_tvalid {tx_axis_tdata[*]} {tx_axis_tkeep[*]}}]
-set_output_delay -clock tx_clk -reference_pin [get_pins {{u_egress.u_read.g_queue[1].entry_data[72]$_DFFE_PP_/CLK}}] -min -0.75 [get_ports {tx_axis_tlast tx_axis_tuser tx_axis_tvalid {tx_axis_tdata[*]} {tx_axis_tkeep[*]}}]
+# tx_clk budgets count from u_egress.u_read.g_queue[3].entry_data[11]$_DFFE_PP_/CLK. Against the mean register arrival, ps:
+#   SS 149.3 (mean 151.7, -2.5), TT 114.8 (mean 117.3, -2.5), FF 97.1 (mean 99.6, -2.5)
+#   Against the register nearest each corner's own mean it arrives -3.02 ps late and -2.01 ps early,
+#   within 0.13 ps, so the budgets below are moved by those offsets
+set_input_delay -clock tx_clk -reference_pin [get_pins {{u_egress.u_read.g_queue[3].entry_data[11]$_DFFE_PP_/CLK}}] -max 583.02 [get_ports tx_axis_tready]
+set_input_delay -clock tx_clk -reference_pin [get_pins {{u_egress.u_read.g_queue[3].entry_data[11]$_DFFE_PP_/CLK}}] -min 2.01 [get_ports tx_axis_tready]
+set_output_delay -clock tx_clk -reference_pin [get_pins {{u_egress.u_read.g_queue[3].entry_data[11]$_DFFE_PP_/CLK}}] -max 506.98 [get_ports {tx_axis_tlast tx_axis_tuser tx_axis_tvalid {tx_axis_tdata[*]} {tx_axis_tkeep[*]}}]
+set_output_delay -clock tx_clk -reference_pin [get_pins {{u_egress.u_read.g_queue[3].entry_data[11]$_DFFE_PP_/CLK}}] -min -2.01 [get_ports {tx_axis_tlast tx_axis_tuser tx_axis_tvalid {tx_axis_tdata[*]} {tx_axis_tkeep[*]}}]
 
 # West: AXI4-Lite
-# cfg_clk budgets count from u_control.g_staged[1].word[19]$_SDFF_PN0_/CLK. Against the mean register arrival, ps:
-#   SS 253.7 (mean 252.9, +0.8), TT 196.2 (mean 195.7, +0.5), FF 165.7 (mean 165.3, +0.4)
-#   It arrives +0.59 ps from the register nearest each corner's own mean, within 0.21 ps early and late,
-#   so the input delays below are the budgets -0.59 ps and the output delays the budgets +0.59 ps
-set_input_delay -clock cfg_clk -reference_pin [get_pins {{u_control.g_staged[1].word[19]$_SDFF_PN0_/CLK}}] -max 1029.41 [get_ports {
+# cfg_clk budgets count from u_control.format_register[82]$_DFF_P_/CLK. Against the mean register arrival, ps:
+#   SS 262.8 (mean 252.9, +9.9), TT 205.4 (mean 195.7, +9.8), FF 175.2 (mean 165.3, +9.9)
+#   Against the register nearest each corner's own mean it arrives +11.03 ps late and +8.67 ps early,
+#   within 0.07 ps, so the budgets below are moved by those offsets
+set_input_delay -clock cfg_clk -reference_pin [get_pins {{u_control.format_register[82]$_DFF_P_/CLK}}] -max 1018.97 [get_ports {
   axil_arvalid axil_awvalid axil_bready axil_rready axil_wvalid {axil_araddr[*]} {axil_awaddr[*]}
   {axil_wdata[*]} {axil_wstrb[*]}
 }]
-set_input_delay -clock cfg_clk -reference_pin [get_pins {{u_control.g_staged[1].word[19]$_SDFF_PN0_/CLK}}] -min -0.59 [get_ports {
+set_input_delay -clock cfg_clk -reference_pin [get_pins {{u_control.format_register[82]$_DFF_P_/CLK}}] -min -8.67 [get_ports {
   axil_arvalid axil_awvalid axil_bready axil_rready axil_wvalid {axil_araddr[*]} {axil_awaddr[*]}
   {axil_wdata[*]} {axil_wstrb[*]}
 }]
-set_output_delay -clock cfg_clk -reference_pin [get_pins {{u_control.g_staged[1].word[19]$_SDFF_PN0_/CLK}}] -max 1030.59 [get_ports {
+set_output_delay -clock cfg_clk -reference_pin [get_pins {{u_control.format_register[82]$_DFF_P_/CLK}}] -max 1041.03 [get_ports {
   axil_arready axil_awready axil_bvalid axil_rvalid axil_wready {axil_bresp[*]} {axil_rdata[*]}
   {axil_rresp[*]}
 }]
-set_output_delay -clock cfg_clk -reference_pin [get_pins {{u_control.g_staged[1].word[19]$_SDFF_PN0_/CLK}}] -min 0.59 [get_ports {
+set_output_delay -clock cfg_clk -reference_pin [get_pins {{u_control.format_register[82]$_DFF_P_/CLK}}] -min 8.67 [get_ports {
   axil_arready axil_awready axil_bvalid axil_rvalid axil_wready {axil_bresp[*]} {axil_rdata[*]}
   {axil_rresp[*]}
 }]
 
 # Scan ports
 # scan_in is used only in shift, where it is timed against scan_clk; here it takes core_clk so that its paths are timed, with the scan budget as their bound
-set_input_delay -clock core_clk -reference_pin [get_pins {{u_merge.meta_size[6]$_SDFF_PN0_/CLK}}] -max 4.76 [get_ports scan_in*]
-set_input_delay -clock core_clk -reference_pin [get_pins {{u_merge.meta_size[6]$_SDFF_PN0_/CLK}}] -min 4.76 [get_ports scan_in*]
+set_input_delay -clock core_clk -reference_pin [get_pins {{u_inserter.skid_data[192]$_DFF_P_/CLK}}] -max 8.17 [get_ports scan_in*]
+set_input_delay -clock core_clk -reference_pin [get_pins {{u_inserter.skid_data[192]$_DFF_P_/CLK}}] -min 4.95 [get_ports scan_in*]
 # scan_in keeps the scan budget as its bound in this mode, in place of a core_clk relation that it does not have
 set_max_delay -ignore_clock_latency 2000 -from [get_ports scan_in*]
 # No hold relation without scan_clk

@@ -32,27 +32,27 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
 
 # Scan ports
-# scan_clk budgets count from u_merge.pack_formats[54]$_DFF_P_/CLK. Against the mean register arrival, ps:
-#   SS 433.8 (mean 435.7, -1.9), TT 344.7 (mean 346.5, -1.8), FF 297.5 (mean 299.3, -1.8)
-#   It arrives -1.87 ps from the register nearest each corner's own mean, within 0.35 ps early and late,
-#   so the input delays below are the budgets +1.87 ps and the output delays the budgets -1.87 ps
-set_input_delay -clock scan_clk -reference_pin [get_pins {{u_merge.pack_formats[54]$_DFF_P_/CLK}}] -max 2001.87 [get_ports scan_in*]
-set_input_delay -clock scan_clk -reference_pin [get_pins {{u_merge.pack_formats[54]$_DFF_P_/CLK}}] -min 1.87 [get_ports scan_in*]
-set_output_delay -clock scan_clk -reference_pin [get_pins {{u_merge.pack_formats[54]$_DFF_P_/CLK}}] -max 1998.13 [get_ports scan_out*]
-set_output_delay -clock scan_clk -reference_pin [get_pins {{u_merge.pack_formats[54]$_DFF_P_/CLK}}] -min -1.87 [get_ports scan_out*]
+# scan_clk budgets count from u_inserter.out_data[158]$_DFF_P_/CLK. Against the mean register arrival, ps:
+#   SS 429.7 (mean 435.7, -5.9), TT 340.7 (mean 346.5, -5.8), FF 293.5 (mean 299.3, -5.8)
+#   Against the register nearest each corner's own mean it arrives -6.49 ps late and -5.27 ps early,
+#   within 0.22 ps, so the budgets below are moved by those offsets
+set_input_delay -clock scan_clk -reference_pin [get_pins {{u_inserter.out_data[158]$_DFF_P_/CLK}}] -max 2006.49 [get_ports scan_in*]
+set_input_delay -clock scan_clk -reference_pin [get_pins {{u_inserter.out_data[158]$_DFF_P_/CLK}}] -min 5.27 [get_ports scan_in*]
+set_output_delay -clock scan_clk -reference_pin [get_pins {{u_inserter.out_data[158]$_DFF_P_/CLK}}] -max 1993.51 [get_ports scan_out*]
+set_output_delay -clock scan_clk -reference_pin [get_pins {{u_inserter.out_data[158]$_DFF_P_/CLK}}] -min -5.27 [get_ports scan_out*]
 # Scan enable switches between shifts, so it is timed to every scan flop and clock gate against scan_clk
-set_input_delay -clock scan_clk -reference_pin [get_pins {{u_merge.pack_formats[54]$_DFF_P_/CLK}}] -max 2001.87 [get_ports scan_en]
-set_input_delay -clock scan_clk -reference_pin [get_pins {{u_merge.pack_formats[54]$_DFF_P_/CLK}}] -min 1.87 [get_ports scan_en]
+set_input_delay -clock scan_clk -reference_pin [get_pins {{u_inserter.out_data[158]$_DFF_P_/CLK}}] -max 2006.49 [get_ports scan_en]
+set_input_delay -clock scan_clk -reference_pin [get_pins {{u_inserter.out_data[158]$_DFF_P_/CLK}}] -min 5.27 [get_ports scan_en]
 
 # Functional ports: the tester neither drives nor observes them in shift, and they have no budget in this mode
 # Functional inputs take scan_clk at the port so that their paths are timed, with one scan_clk period as their bound
-set_input_delay -clock scan_clk -reference_pin [get_pins {{u_merge.pack_formats[54]$_DFF_P_/CLK}}] -max 1.87 [get_ports {
+set_input_delay -clock scan_clk -reference_pin [get_pins {{u_inserter.out_data[158]$_DFF_P_/CLK}}] -max 6.49 [get_ports {
   fp_axis_tlast fp_axis_tvalid fp_desc_tlast fp_desc_tvalid {fp_axis_tdata[*]} {fp_axis_tkeep[*]}
   {fp_desc_tdata[*]} xp_axis_tlast xp_axis_tvalid xp_desc_tlast xp_desc_tvalid {xp_axis_tdata[*]}
   {xp_axis_tkeep[*]} {xp_desc_tdata[*]} tx_axis_tready axil_arvalid axil_awvalid axil_bready
   axil_rready axil_wvalid {axil_araddr[*]} {axil_awaddr[*]} {axil_wdata[*]} {axil_wstrb[*]}
 }]
-set_input_delay -clock scan_clk -reference_pin [get_pins {{u_merge.pack_formats[54]$_DFF_P_/CLK}}] -min 1.87 [get_ports {
+set_input_delay -clock scan_clk -reference_pin [get_pins {{u_inserter.out_data[158]$_DFF_P_/CLK}}] -min 5.27 [get_ports {
   fp_axis_tlast fp_axis_tvalid fp_desc_tlast fp_desc_tvalid {fp_axis_tdata[*]} {fp_axis_tkeep[*]}
   {fp_desc_tdata[*]} xp_axis_tlast xp_axis_tvalid xp_desc_tlast xp_desc_tvalid {xp_axis_tdata[*]}
   {xp_axis_tkeep[*]} {xp_desc_tdata[*]} tx_axis_tready axil_arvalid axil_awvalid axil_bready

@@ -167,11 +167,12 @@ proc resolve_command {text} {
   return $out
 }
 
-# Reference pin of one clock, its offset and its figures as comment lines. Sign-off times each corner in a session of
-# its own, where at_mean_arrival takes the register nearest that corner's mean, and a budget counts from that
-# register's late arrival in a -max check and from its early arrival in a -min check. OpenSTA keeps one reference pin
-# for both, and no register matches all six arrivals, so we take the one whose differences from them spread least
-# and move every budget of the clock by the middle of that spread.
+# Reference pin of one clock, its offsets and its figures as comment lines. Sign-off times each corner in a session
+# of its own, where at_mean_arrival takes the register nearest that corner's mean, and a budget counts from that
+# register's late arrival in a -max check and from its early arrival in a -min check.
+# OpenSTA keeps one reference pin for all of them, and no register matches all six arrivals. An SDC gives -max and
+# -min budgets apart, though, so we take the register whose differences from the three late arrivals, and from the
+# three early ones, spread least, and move the budgets that count from each by the middle of its spread.
 proc reference_pin {clock} {
   lassign [::clock_arrival::measure $clock] name pins means
   set corners [dict keys $means]
@@ -212,21 +213,26 @@ proc reference_pin {clock} {
     }
   }
 
+  # The register whose wider spread, late or early, is least
   set best ""
   foreach pin_name $names {
     set times [lindex [dict get $arrivals $pin_name] 1]
-    set differences {}
+    set spread 0
+    set offsets {}
     foreach side {min max} {
+      set differences {}
       foreach corner $corners {
         lappend differences [expr {[dict get $times $side $corner] - [dict get $single $side $corner]}]
       }
+      set low [tcl::mathfunc::min {*}$differences]
+      set high [tcl::mathfunc::max {*}$differences]
+      set spread [expr {max($spread, $high - $low)}]
+      dict set offsets $side [expr {($high + $low) / 2}]
     }
-    set low [tcl::mathfunc::min {*}$differences]
-    set high [tcl::mathfunc::max {*}$differences]
-    if {$best eq "" || $high - $low < $best_spread} {
+    if {$best eq "" || $spread < $best_spread} {
       set best $pin_name
-      set best_spread [expr {$high - $low}]
-      set best_offset [expr {($high + $low) / 2}]
+      set best_spread $spread
+      set best_offsets $offsets
     }
   }
 
@@ -238,15 +244,16 @@ proc reference_pin {clock} {
     lappend figures [format "%s %.1f (mean %.1f, %+.1f)" [string toupper $corner] [sta::time_sta_ui $middle] \
       [sta::time_sta_ui $mean] [sta::time_sta_ui [expr {$middle - $mean}]]]
   }
-  set offset [sta::time_sta_ui $best_offset]
+  set late [sta::time_sta_ui [dict get $best_offsets max]]
+  set early [sta::time_sta_ui [dict get $best_offsets min]]
   set comments [list \
     "# $name budgets count from $best. Against the mean register arrival, ps:" \
     "#   [join $figures {, }]" \
-    [format "#   It arrives %+.2f ps from the register nearest each corner's own mean, within %.2f ps early and late," \
-      $offset [sta::time_sta_ui [expr {$best_spread / 2}]]] \
-    [format "#   so the input delays below are the budgets %+.2f ps and the output delays the budgets %+.2f ps" \
-      [expr {-$offset}] $offset]]
-  return [list $pin $comments $offset]
+    [format "#   Against the register nearest each corner's own mean it arrives %+.2f ps late and %+.2f ps early," \
+      $late $early] \
+    [format "#   within %.2f ps, so the budgets below are moved by those offsets" \
+      [sta::time_sta_ui [expr {$best_spread / 2}]]]]
+  return [list $pin $comments [dict create max $late min $early]]
 }
 
 # The flow's SDC, command by command: comments kept, source and set evaluated only, if taken as evaluated
@@ -320,11 +327,14 @@ proc translate {text} {
         set resolved [resolve_command $trimmed]
         if {$verb in {set_input_delay set_output_delay} && [regexp -- {-reference_pin} $resolved]
             && [regexp -- {-clock (\S+)} $resolved -> clock] && [dict exists $::handoff_offsets $clock]} {
-          set offset [dict get $::handoff_offsets $clock]
-          if {$verb eq "set_input_delay"} { set offset [expr {-$offset}] }
+          set offsets [dict get $::handoff_offsets $clock]
           set adjusted ""
           while {[regexp -indices -- {-(max|min) (-?[0-9.]+)} $resolved whole side value]} {
             set number [string range $resolved {*}$value]
+            set side [string range $resolved {*}$side]
+            # A -max budget counts from the late arrival and a -min budget from the early one
+            set offset [dict get $offsets $side]
+            if {$verb eq "set_input_delay"} { set offset [expr {-$offset}] }
             append adjusted [string range $resolved 0 [expr {[lindex $value 0] - 1}]] \
               [format %.2f [expr {$number + $offset}]]
             set resolved [string range $resolved [expr {[lindex $value 1] + 1}] end]

@@ -42,9 +42,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 # North: fast-path and exception-path frames and descriptors
 # core_clk budgets count from u_ingress.g_frame[1].u_frame_buffer.entry0[81]$_DFF_P_/CLK. Against the mean register arrival, ps:
 #   SS 276.3 (mean 274.1, +2.2), TT 221.3 (mean 219.0, +2.3), FF 192.9 (mean 190.5, +2.4)
-#   It arrives +2.24 ps from the register nearest each corner's own mean, within 0.19 ps early and late,
-#   so the input delays below are the budgets -2.24 ps and the output delays the budgets +2.24 ps
-set_input_delay -clock core_clk -reference_pin [get_pins {{u_ingress.g_frame[1].u_frame_buffer.entry0[81]$_DFF_P_/CLK}}] -max 417.76 [get_ports {
+#   Against the register nearest each corner's own mean it arrives +2.40 ps late and +2.24 ps early,
+#   within 0.19 ps, so the budgets below are moved by those offsets
+set_input_delay -clock core_clk -reference_pin [get_pins {{u_ingress.g_frame[1].u_frame_buffer.entry0[81]$_DFF_P_/CLK}}] -max 417.60 [get_ports {
   fp_axis_tlast fp_axis_tvalid fp_desc_tlast fp_desc_tvalid {fp_axis_tdata[*]} {fp_axis_tkeep[*]}
   {fp_desc_tdata[*]} xp_axis_tlast xp_axis_tvalid xp_desc_tlast xp_desc_tvalid {xp_axis_tdata[*]}
   {xp_axis_tkeep[*]} {xp_desc_tdata[*]}
@@ -54,44 +54,44 @@ set_input_delay -clock core_clk -reference_pin [get_pins {{u_ingress.g_frame[1].
   {fp_desc_tdata[*]} xp_axis_tlast xp_axis_tvalid xp_desc_tlast xp_desc_tvalid {xp_axis_tdata[*]}
   {xp_axis_tkeep[*]} {xp_desc_tdata[*]}
 }]
-set_output_delay -clock core_clk -reference_pin [get_pins {{u_ingress.g_frame[1].u_frame_buffer.entry0[81]$_DFF_P_/CLK}}] -max 422.24 [get_ports {fp_axis_tready fp_desc_tready xp_axis_tready xp_desc_tready}]
+set_output_delay -clock core_clk -reference_pin [get_pins {{u_ingress.g_frame[1].u_frame_buffer.entry0[81]$_DFF_P_/CLK}}] -max 422.40 [get_ports {fp_axis_tready fp_desc_tready xp_axis_tready xp_desc_tready}]
 set_output_delay -clock core_clk -reference_pin [get_pins {{u_ingress.g_frame[1].u_frame_buffer.entry0[81]$_DFF_P_/CLK}}] -min 2.24 [get_ports {fp_axis_tready fp_desc_tready xp_axis_tready xp_desc_tready}]
 
 # South: MAC
-# tx_clk budgets count from u_egress.read_address[4]$_DFFE_PP_/CLK. Against the mean register arrival, ps:
-#   SS 151.2 (mean 151.6, -0.3), TT 116.8 (mean 117.2, -0.4), FF 99.1 (mean 99.4, -0.3)
-#   It arrives -0.33 ps from the register nearest each corner's own mean, within 0.08 ps early and late,
-#   so the input delays below are the budgets +0.33 ps and the output delays the budgets -0.33 ps
-set_input_delay -clock tx_clk -reference_pin [get_pins {{u_egress.read_address[4]$_DFFE_PP_/CLK}}] -max 580.33 [get_ports tx_axis_tready]
-set_input_delay -clock tx_clk -reference_pin [get_pins {{u_egress.read_address[4]$_DFFE_PP_/CLK}}] -min 0.33 [get_ports tx_axis_tready]
-set_output_delay -clock tx_clk -reference_pin [get_pins {{u_egress.read_address[4]$_DFFE_PP_/CLK}}] -max 509.67 [get_ports {tx_axis_tlast tx_axis_tuser tx_axis_tvalid {tx_axis_tdata[*]} {tx_axis_tkeep[*]}}]
-set_output_delay -clock tx_clk -reference_pin [get_pins {{u_egress.read_address[4]$_DFFE_PP_/CLK}}] -min -0.33 [get_ports {tx_axis_tlast tx_axis_tuser tx_axis_tvalid {tx_axis_tdata[*]} {tx_axis_tkeep[*]}}]
+# tx_clk budgets count from u_egress.u_read.g_queue[1].entry_data[131]$_DFFE_PP_/CLK. Against the mean register arrival, ps:
+#   SS 155.0 (mean 151.6, +3.4), TT 120.5 (mean 117.2, +3.3), FF 102.8 (mean 99.4, +3.4)
+#   Against the register nearest each corner's own mean it arrives +3.68 ps late and +3.07 ps early,
+#   within 0.06 ps, so the budgets below are moved by those offsets
+set_input_delay -clock tx_clk -reference_pin [get_pins {{u_egress.u_read.g_queue[1].entry_data[131]$_DFFE_PP_/CLK}}] -max 576.32 [get_ports tx_axis_tready]
+set_input_delay -clock tx_clk -reference_pin [get_pins {{u_egress.u_read.g_queue[1].entry_data[131]$_DFFE_PP_/CLK}}] -min -3.07 [get_ports tx_axis_tready]
+set_output_delay -clock tx_clk -reference_pin [get_pins {{u_egress.u_read.g_queue[1].entry_data[131]$_DFFE_PP_/CLK}}] -max 513.68 [get_ports {tx_axis_tlast tx_axis_tuser tx_axis_tvalid {tx_axis_tdata[*]} {tx_axis_tkeep[*]}}]
+set_output_delay -clock tx_clk -reference_pin [get_pins {{u_egress.u_read.g_queue[1].entry_data[131]$_DFFE_PP_/CLK}}] -min 3.07 [get_ports {tx_axis_tlast tx_axis_tuser tx_axis_tvalid {tx_axis_tdata[*]} {tx_axis_tkeep[*]}}]
 
 # West: AXI4-Lite
-# cfg_clk budgets count from u_control.g_staged[1].word[19]$_SDFF_PN0_/CLK. Against the mean register arrival, ps:
-#   SS 253.6 (mean 252.9, +0.7), TT 196.2 (mean 195.7, +0.5), FF 165.7 (mean 165.3, +0.4)
-#   It arrives +0.54 ps from the register nearest each corner's own mean, within 0.21 ps early and late,
-#   so the input delays below are the budgets -0.54 ps and the output delays the budgets +0.54 ps
-set_input_delay -clock cfg_clk -reference_pin [get_pins {{u_control.g_staged[1].word[19]$_SDFF_PN0_/CLK}}] -max 1029.46 [get_ports {
+# cfg_clk budgets count from u_control.format_register[82]$_DFF_P_/CLK. Against the mean register arrival, ps:
+#   SS 262.8 (mean 252.9, +9.9), TT 205.4 (mean 195.7, +9.8), FF 175.2 (mean 165.3, +9.9)
+#   Against the register nearest each corner's own mean it arrives +11.02 ps late and +8.63 ps early,
+#   within 0.11 ps, so the budgets below are moved by those offsets
+set_input_delay -clock cfg_clk -reference_pin [get_pins {{u_control.format_register[82]$_DFF_P_/CLK}}] -max 1018.98 [get_ports {
   axil_arvalid axil_awvalid axil_bready axil_rready axil_wvalid {axil_araddr[*]} {axil_awaddr[*]}
   {axil_wdata[*]} {axil_wstrb[*]}
 }]
-set_input_delay -clock cfg_clk -reference_pin [get_pins {{u_control.g_staged[1].word[19]$_SDFF_PN0_/CLK}}] -min -0.54 [get_ports {
+set_input_delay -clock cfg_clk -reference_pin [get_pins {{u_control.format_register[82]$_DFF_P_/CLK}}] -min -8.63 [get_ports {
   axil_arvalid axil_awvalid axil_bready axil_rready axil_wvalid {axil_araddr[*]} {axil_awaddr[*]}
   {axil_wdata[*]} {axil_wstrb[*]}
 }]
-set_output_delay -clock cfg_clk -reference_pin [get_pins {{u_control.g_staged[1].word[19]$_SDFF_PN0_/CLK}}] -max 1030.54 [get_ports {
+set_output_delay -clock cfg_clk -reference_pin [get_pins {{u_control.format_register[82]$_DFF_P_/CLK}}] -max 1041.02 [get_ports {
   axil_arready axil_awready axil_bvalid axil_rvalid axil_wready {axil_bresp[*]} {axil_rdata[*]}
   {axil_rresp[*]}
 }]
-set_output_delay -clock cfg_clk -reference_pin [get_pins {{u_control.g_staged[1].word[19]$_SDFF_PN0_/CLK}}] -min 0.54 [get_ports {
+set_output_delay -clock cfg_clk -reference_pin [get_pins {{u_control.format_register[82]$_DFF_P_/CLK}}] -min 8.63 [get_ports {
   axil_arready axil_awready axil_bvalid axil_rvalid axil_wready {axil_bresp[*]} {axil_rdata[*]}
   {axil_rresp[*]}
 }]
 
 # Scan ports
 # scan_in is used only in shift, where it is timed against scan_clk; here it takes core_clk so that its paths are timed, with the scan budget as their bound
-set_input_delay -clock core_clk -reference_pin [get_pins {{u_ingress.g_frame[1].u_frame_buffer.entry0[81]$_DFF_P_/CLK}}] -max -2.24 [get_ports scan_in*]
+set_input_delay -clock core_clk -reference_pin [get_pins {{u_ingress.g_frame[1].u_frame_buffer.entry0[81]$_DFF_P_/CLK}}] -max -2.40 [get_ports scan_in*]
 set_input_delay -clock core_clk -reference_pin [get_pins {{u_ingress.g_frame[1].u_frame_buffer.entry0[81]$_DFF_P_/CLK}}] -min -2.24 [get_ports scan_in*]
 # scan_in keeps the scan budget as its bound in this mode, in place of a core_clk relation that it does not have
 set_max_delay -ignore_clock_latency 2000 -from [get_ports scan_in*]

@@ -32,27 +32,27 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
 
 # Scan ports
-# scan_clk budgets count from u_inserter.next_position[48]$_DFF_P_/CLK. Against the mean register arrival, ps:
-#   SS 435.5 (mean 435.6, -0.1), TT 346.7 (mean 346.5, +0.2), FF 299.3 (mean 299.3, +0.0)
-#   It arrives -0.05 ps from the register nearest each corner's own mean, within 0.42 ps early and late,
-#   so the input delays below are the budgets +0.05 ps and the output delays the budgets -0.05 ps
-set_input_delay -clock scan_clk -reference_pin [get_pins {{u_inserter.next_position[48]$_DFF_P_/CLK}}] -max 2000.05 [get_ports scan_in*]
-set_input_delay -clock scan_clk -reference_pin [get_pins {{u_inserter.next_position[48]$_DFF_P_/CLK}}] -min 0.05 [get_ports scan_in*]
-set_output_delay -clock scan_clk -reference_pin [get_pins {{u_inserter.next_position[48]$_DFF_P_/CLK}}] -max 1999.95 [get_ports scan_out*]
-set_output_delay -clock scan_clk -reference_pin [get_pins {{u_inserter.next_position[48]$_DFF_P_/CLK}}] -min -0.05 [get_ports scan_out*]
+# scan_clk budgets count from u_inserter.out_data[158]$_DFF_P_/CLK. Against the mean register arrival, ps:
+#   SS 429.8 (mean 435.6, -5.8), TT 340.8 (mean 346.5, -5.7), FF 293.5 (mean 299.3, -5.7)
+#   Against the register nearest each corner's own mean it arrives -6.36 ps late and -5.22 ps early,
+#   within 0.28 ps, so the budgets below are moved by those offsets
+set_input_delay -clock scan_clk -reference_pin [get_pins {{u_inserter.out_data[158]$_DFF_P_/CLK}}] -max 2006.36 [get_ports scan_in*]
+set_input_delay -clock scan_clk -reference_pin [get_pins {{u_inserter.out_data[158]$_DFF_P_/CLK}}] -min 5.22 [get_ports scan_in*]
+set_output_delay -clock scan_clk -reference_pin [get_pins {{u_inserter.out_data[158]$_DFF_P_/CLK}}] -max 1993.64 [get_ports scan_out*]
+set_output_delay -clock scan_clk -reference_pin [get_pins {{u_inserter.out_data[158]$_DFF_P_/CLK}}] -min -5.22 [get_ports scan_out*]
 # Scan enable switches between shifts, so it is timed to every scan flop and clock gate against scan_clk
-set_input_delay -clock scan_clk -reference_pin [get_pins {{u_inserter.next_position[48]$_DFF_P_/CLK}}] -max 2000.05 [get_ports scan_en]
-set_input_delay -clock scan_clk -reference_pin [get_pins {{u_inserter.next_position[48]$_DFF_P_/CLK}}] -min 0.05 [get_ports scan_en]
+set_input_delay -clock scan_clk -reference_pin [get_pins {{u_inserter.out_data[158]$_DFF_P_/CLK}}] -max 2006.36 [get_ports scan_en]
+set_input_delay -clock scan_clk -reference_pin [get_pins {{u_inserter.out_data[158]$_DFF_P_/CLK}}] -min 5.22 [get_ports scan_en]
 
 # Functional ports: the tester neither drives nor observes them in shift, and they have no budget in this mode
 # Functional inputs take scan_clk at the port so that their paths are timed, with one scan_clk period as their bound
-set_input_delay -clock scan_clk -reference_pin [get_pins {{u_inserter.next_position[48]$_DFF_P_/CLK}}] -max 0.05 [get_ports {
+set_input_delay -clock scan_clk -reference_pin [get_pins {{u_inserter.out_data[158]$_DFF_P_/CLK}}] -max 6.36 [get_ports {
   fp_axis_tlast fp_axis_tvalid fp_desc_tlast fp_desc_tvalid {fp_axis_tdata[*]} {fp_axis_tkeep[*]}
   {fp_desc_tdata[*]} xp_axis_tlast xp_axis_tvalid xp_desc_tlast xp_desc_tvalid {xp_axis_tdata[*]}
   {xp_axis_tkeep[*]} {xp_desc_tdata[*]} tx_axis_tready axil_arvalid axil_awvalid axil_bready
   axil_rready axil_wvalid {axil_araddr[*]} {axil_awaddr[*]} {axil_wdata[*]} {axil_wstrb[*]}
 }]
-set_input_delay -clock scan_clk -reference_pin [get_pins {{u_inserter.next_position[48]$_DFF_P_/CLK}}] -min 0.05 [get_ports {
+set_input_delay -clock scan_clk -reference_pin [get_pins {{u_inserter.out_data[158]$_DFF_P_/CLK}}] -min 5.22 [get_ports {
   fp_axis_tlast fp_axis_tvalid fp_desc_tlast fp_desc_tvalid {fp_axis_tdata[*]} {fp_axis_tkeep[*]}
   {fp_desc_tdata[*]} xp_axis_tlast xp_axis_tvalid xp_desc_tlast xp_desc_tvalid {xp_axis_tdata[*]}
   {xp_axis_tkeep[*]} {xp_desc_tdata[*]} tx_axis_tready axil_arvalid axil_awvalid axil_bready
