@@ -395,7 +395,8 @@ Faults found in the release's hand-off: what a chip team receives and how it reb
        longest clock-to-output and the early view the shortest. The chip reads them as ``-max`` and
        ``-min`` and sets the instance's cell derate to 1.0. The SDC of each mode is written from the
        flow's on the final database (``flow/lib/handoff_sdc.tcl``) with every command resolved and
-       the budgets on a named reference register, moved by its offset from the mean arrival.
+       the budgets on a named reference register, the ``-max`` and ``-min`` budgets moved by its
+       offsets in late and in early arrival.
      - ``make check-views``: port timing through each view pair within 5 ps of the flat timing with
        OCV and never more than 2 ps optimistic, at SS, TT and FF; each SDC read alone within 1 ps
        of the flow SDC at SS and FF. ``make check-views-bad``: fails on views without OCV

@@ -477,12 +477,15 @@ them: the earliest ``core_clk`` arrival 4.8 ps short, and 5.8 ps optimistic at `
 ps at ``scan_in`` and 12.2 ps at ``scan_out``.
 
 The SDC views were read alone, each in a fresh session with only the hand-off netlist, the SPEF and
-the kit's and the macros' views, and compared with the flow's SDC on the same netlist. Every port's
-setup and hold slack agreed within 0.28 ps at SS and FF in both modes. The budgets count from one
-register clock pin a clock, which the file names with its arrival at each corner. No register
-arrives at the mean at every corner and at both early and late, so we chose the one whose
-differences spread least (0.28 ps at most) and moved each budget by the middle of that spread
-(0.67 ps for ``core_clk``, 10.65 ps for ``scan_clk``). A reference pin stays right at any corner
+the kit's and the macros' views, and compared with the flow's SDC on the same netlist. On run
+``release-1.1.2``'s views (0020841) every port's setup and hold slack agreed within 0.85 ps at SS and
+FF in both modes. The budgets count from one register clock pin a clock, which the file names with
+its arrival at each corner. The flow counts a ``-max`` budget from the late arrival, and a ``-min``
+budget from the early arrival, of the register nearest each corner's mean. No register matches
+those at every corner, so we chose the one whose late differences and early differences each spread
+least (0.85 ps at most, for ``core_clk``), and moved the ``-max`` budgets by the middle of the late
+spread and the ``-min`` budgets by the middle of the early one (-8.17 and -4.95 ps for ``core_clk``,
+-6.49 and -5.27 ps for ``scan_clk``). A reference pin stays right at any corner
 and after the chip extracts again, where figures per corner would not.
 
 Timing through the SRAM macros rests on their typical-only Liberty views, which serve every

@@ -34,7 +34,7 @@ release 1.1's ECO applied to it. The repository keeps branch
      - descriptors delimited by ``desc_tlast``, as a functional ECO on release 1.0.1's final
        database
    * - 1.1.2
-     - fa6a6ba
+     - 0020841
      - ``release-1.1.1`` through detailed route, then ``release-1.1.2``
      - reset inputs held inactive in test mode, shift SDC with ``scan_en`` free, a new layout with
        release 1.1's ECO applied to it
@@ -56,6 +56,8 @@ made the routed repair and every later stage again in a copy of that build, at 1
   b7a00bf. 82 cells added and 22 removed, 18 cells one flavour faster in the routed setup step;
   setup +10.4 ps at SS, hold +8.1 ps at FF in both modes, 64,928 endpoints timed. Views committed as
   fa6a6ba.
+- Hand-off SDCs of both written again at 0020841, with ``-max`` and ``-min`` budgets moved apart; both
+  configurations **SIGNOFF PASS** again at 0020841 on the same databases, and every view check passed.
 
 Release 1.2
 -----------

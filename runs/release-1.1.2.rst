@@ -124,7 +124,7 @@ ps at FF, against the check's 1 ps::
 The hand-off SDC keeps one reference register for core_clk at all three corners, since OpenSTA has
 one reference pin for a budget. Sign-off picks the register nearest the mean arrival at each corner,
 and on this layout the best common register lies within 1.16 ps of those picks (0.22 ps in release
-1.0.1), as its comment in ``views/octans_encap.func.sdc`` states. It is not mended.
+1.0.1), as its comment in the func SDC stated. It is mended after the run (below).
 
 Functional ECO
 --------------
@@ -236,8 +236,37 @@ specification allows, and fails on that mutant with 3 errors (a ``[[fault]]`` ca
 --only lock,bench,faults,gatesim`` on this run's database at e3327b2 passed all four, among them 24
 gate-level runs.
 
+Hand-off SDC after the run
+--------------------------
+
+An SDC gives each port's ``-max`` and ``-min`` budgets apart, and sign-off counts the ``-max`` budget
+from the reference register's late arrival and the ``-min`` budget from its early one. The hand-off
+SDC had moved both by one offset, the middle of six differences (late and early at three corners),
+so that the early-to-late spread of the chosen register, which grows with its insertion delay, counted
+against the 1 ps. ``flow/lib/handoff_sdc.tcl`` now chooses the register whose three late differences
+and three early differences each spread least, and moves the ``-max`` and ``-min`` budgets by their
+own middles (0020841). A first scratch attempt moved output budgets by the opposite side's offset, and
+the check failed on them by about the difference of the two offsets (3.8 ps at FF on the north ready
+outputs): an output's ``-max`` budget counts from the late arrival too, as an input's does.
+
+The four hand-off SDCs were written again by that script on this run's final databases (the recipe
+of ``make handoff-sdc``, called directly at ``FLOW_THREADS=12``, so that no stage stamp changed).
+The core_clk reference of the base's func SDC moved from ``u_merge.meta_size[6]`` (one offset of
+-4.76 ps, within 1.16 ps) to ``u_inserter.skid_data[192]`` (-8.17 ps late and -4.95 ps early, within
+0.85 ps). Then, at 0020841, on the same databases:
+
+- ``make check-views``: every item passed. The hand-off SDC's worst port against the flow SDC is
+  -0.85 ps (func, SS, hold at ``fp_axis_tdata[33]``), +0.61 ps at FF, and within 0.23 ps in shift.
+  ``make check-views-bad`` failed on each bad case, as it must.
+- ``make eco-checks``: check-back, check-floorplan, check-scan, check-views and four-state passed.
+- ``signoff run --record`` of both configurations, each with an ``--out`` of its own: **SIGNOFF
+  PASS**, 30 checks each, and ``runs/signoff.csv`` came out as committed. The base's run is the first
+  whole sign-off of this layout with the test-mode ID read in the bench: bench 18 of 18, faults 2 of
+  2, gatesim 24 of 24, and 29 of 30 mutants and 19 of 20 in control logic caught, the two survivors
+  those argued in ``tb/README.rst``.
+
 Not run
 -------
 
-``signoff run --release``, ``make spine-places``, the shift-mode figures with the old SDC on this
-layout (release 1.0.1's stand as the "before"), and a whole sign-off of the base with the new bench.
+``make spine-places``, and the shift-mode figures with the old SDC on this layout (release 1.0.1's
+stand as the "before").

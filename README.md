@@ -24,7 +24,11 @@ of that build made the routed repair and everything after it again. The base gav
 passed), with its views committed as 78cbbe7 and `rebuilt` comparing them. Release 1.1's ECO on this
 base, made again with its routed setup step by `make eco-signoff FLOW_THREADS=12 SIGNOFF_ARGS=--record` at
 b7a00bf, gave **SIGNOFF PASS** as well (30 checks passed; setup +10.4 ps at SS, hold +8.1 ps at FF, 64,928
-endpoints timed), with its views committed as fa6a6ba.
+endpoints timed), with its views committed as fa6a6ba. The hand-off SDCs of both were then written again
+by the mended `flow/lib/handoff_sdc.tcl` (0020841), and `signoff run --record` of both configurations at
+0020841, on the same databases and with the new bench, gave **SIGNOFF PASS** again (30 checks each, the same
+figures), and the views' own checks (`make check-views`, `make check-views-bad`, and `make eco-checks` for the
+ECO) passed.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
@@ -43,9 +47,9 @@ endpoints timed), with its views committed as fa6a6ba.
 | starting utilization 48%, on an outline that does not grow | 47.7% of the placeable area at the floorplan, measured as the floorplan check measures it, on the fixed outline: die 378.432 x 99.360 um, 37,601.0 um2 (goal at most 37,601.1) | `release-1.0.1`, 681df54 |
 | signals on M1 to M7, supplies on M8 and M9 | met: no net above M7, supply straps on M9 only, and the routing check clean. Detailed route and each step of the routed repair ended with no violation. Global route: no overflow | `release-1.1.1`, d6a5057; `release-1.1.2`, 1a5686b |
 | static IR drop at most 3% per rail | 2.42% (16.9 mV) on VSS; an estimate, resting on the macros' stated power | `release-1.1.2`, 1a5686b |
-| mutants: 26 of 30, and 14 of 20 in control logic | 29 of 30, 18 of 20 in the run's draw. Two survivors are argued in `tb/README.rst`. The third, the cfg reset synchronizer's test-mode output term stuck at 0, is caught by the test-mode ID read that `full_option` gained after the run (`make bench-signoff` draw at e3327b2, and a `[[fault]]` case) | `release-1.1.2`, 1a5686b; e3327b2 |
+| mutants: 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 in the draw of the base's sign-off at 0020841; the two survivors are argued in `tb/README.rst`. The run's own draw at 1a5686b had 18 of 20: its third survivor, the cfg reset synchronizer's test-mode output term stuck at 0, is caught by the test-mode ID read that `full_option` gained at e3327b2 (a `[[fault]]` case) | `release-1.1.2`, 0020841 |
 | coverage 90% of lines and branches | 99.79% of lines, 99.70% of branches; in CI (`make bench-signoff`) | `release-1.1.2`, 1a5686b |
-| DRC, LVS, antennas, power, sign-off in both modes at three corners | SIGNOFF PASS under `--record`, 30 checks passed, among them lock, rebuilt (11 views equal), slack, clocks, electrical, crossings, routing, drc (no judged marker), lvs (no open, no short), power (84.8 mW at TT on the workload, an estimate), ir, sdc, constrained, exceptions, goals and faults. Not applicable: antenna (no rules in the kit), frozen, levels, record (written, not compared). Release 1.1's ECO on this base: SIGNOFF PASS, 30 checks passed (setup +10.4 ps at SS, hold +8.1 ps at FF, frozen passed) | `release-1.1.2`, 1a5686b; ECO b7a00bf |
+| DRC, LVS, antennas, power, sign-off in both modes at three corners | SIGNOFF PASS under `--record`, 30 checks passed, among them lock, rebuilt (11 views equal), slack, clocks, electrical, crossings, routing, drc (no judged marker), lvs (no open, no short), power (84.8 mW at TT on the workload, an estimate), ir, sdc, constrained, exceptions, goals and faults. Not applicable: antenna (no rules in the kit), frozen, levels, record (written, not compared). Release 1.1's ECO on this base: SIGNOFF PASS, 30 checks passed (setup +10.4 ps at SS, hold +8.1 ps at FF, frozen passed). Both passed again at 0020841 with the new hand-off SDCs | `release-1.1.2`, 1a5686b; ECO b7a00bf; 0020841 |
 
 Timing through the SRAMs rests on their typical-only Liberty views with a 10% derate, so every
 setup figure above is an estimate.
@@ -62,23 +66,17 @@ stage checksums, views and times are in [doc/releases.rst](doc/releases.rst), an
 | 1.0 | ae3f4be | `closing-2`, made again by `closing-3` (48399d9) | first release, RTL 18044df |
 | 1.0.1 | 22b13e9 | `release-1.0.1` | OpenROAD sessions in a fixed environment (a new routing of the same synthesis netlist and placement), Liberty views with 5% OCV as late and early views, SDC views that stand alone, checksums of every stage in the run record |
 | 1.1 | f950ce5 | `release-1.1`; `release-1.1-make`, a whole `make signoff` of f950ce5 from a clean checkout | descriptors delimited by `desc_tlast`, as a functional ECO on release 1.0.1's final database |
-| 1.1.2 | fa6a6ba | `release-1.1.1` through detailed route, then `release-1.1.2` | reset inputs held inactive in test mode, shift SDC with `scan_en` free, on a new layout with release 1.1's ECO applied to it |
+| 1.1.2 | 0020841 | `release-1.1.1` through detailed route, then `release-1.1.2` | reset inputs held inactive in test mode, shift SDC with `scan_en` free, on a new layout with release 1.1's ECO applied to it |
 
 Release 1.1.2 is laid out with the flow of release 1.2, whose clock spine is routed before the signal nets
 ([runs/spine-first.rst](runs/spine-first.rst)). Release 1.2 itself, with its own record, has not been made.
 
 ## Open
 
-- `check-views` fails on the hand-off func SDC: 844 port slacks differ from the flow SDC's by 1.16 ps at SS and
-  1.01 ps at FF, against the check's 1 ps. The hand-off SDC keeps one reference register for core_clk at all
-  three corners, and on this layout the best one lies within 1.16 ps of each corner's own choice (0.22 ps in
-  release 1.0.1). The shift SDC and every other view check pass. Not mended.
-- The test-mode ID read was added to the bench after the run, so the run's own sign-off did not include it.
-  `signoff run --only lock,bench,faults,gatesim` on the run's database at e3327b2 passed all four.
 - `flow/lib/eco_setup.tcl` repeats for the ECO the flavour swap that `flow/lib/route_eco.tcl` makes for the
   base; one step for both is left to the next layout.
 - Release 1.2's items (routed skew of the spine, spine-places, the eastern path) are unchanged. Not run on this
-  layout: `make spine-places`, `signoff run --release`, and the shift-mode figures with the old SDC (release
+  layout: `make spine-places` and the shift-mode figures with the old SDC (release
   1.0.1's stand as the "before").
 
 ## Building and testing
@@ -163,7 +161,7 @@ and die 398.736 x 99.360 um on the frozen netlist, and core 369.792 x 90.720 um 
 | `flow/` | constraints by mode and the Tcl flow library |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `runs/` | the run table, run records and the layout pictures |
-| `views/` | the hand-off views of the release run (LEF, late and early Liberty, SDC, scan chains, hold repair), and release 1.1's in `views/desc_framing/` |
+| `views/` | the hand-off views of the release run (LEF, late and early Liberty, SDC, scan chains, hold repair), and those of release 1.1's ECO on it in `views/desc_framing/` |
 | `scripts/` | the project's own checks |
 | `eco/` | the functional ECO's make rules, and release 1.1's patch, points and ECO settings in `eco/desc_framing/` |
 | `.ci/` | the CI entry, `run` |
