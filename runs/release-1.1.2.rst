@@ -265,8 +265,11 @@ The core_clk reference of the base's func SDC moved from ``u_merge.meta_size[6]`
   2, gatesim 24 of 24, and 29 of 30 mutants and 19 of 20 in control logic caught, the two survivors
   those argued in ``tb/README.rst``.
 
+``make spine-places`` at bbb02cc: the 15 spine cells stand where the spine stage put them in all nine
+stage databases (``spine cells: 15, places that differ from cts_spine or are missing: 0``).
+
 Not run
 -------
 
-``make spine-places``, and the shift-mode figures with the old SDC on this layout (release 1.0.1's
+The shift-mode figures with the old SDC on this layout (release 1.0.1's
 stand as the "before").

@@ -75,9 +75,9 @@ Release 1.1.2 is laid out with the flow of release 1.2, whose clock spine is rou
 
 - `flow/lib/eco_setup.tcl` repeats for the ECO the flavour swap that `flow/lib/route_eco.tcl` makes for the
   base; one step for both is left to the next layout.
-- Release 1.2's items (routed skew of the spine, spine-places, the eastern path) are unchanged. Not run on this
-  layout: `make spine-places` and the shift-mode figures with the old SDC (release
-  1.0.1's stand as the "before").
+- Release 1.2's items (routed skew of the spine, the eastern path) are unchanged. `make spine-places` on this
+  layout: the 15 spine cells stand where the spine stage put them in all nine stage databases. Not run on this
+  layout: the shift-mode figures with the old SDC (release 1.0.1's stand as the "before").
 
 ## Building and testing
 
