@@ -58,6 +58,7 @@ made the routed repair and every later stage again in a copy of that build, at 1
   fa6a6ba.
 - Hand-off SDCs of both written again at 0020841, with ``-max`` and ``-min`` budgets moved apart; both
   configurations **SIGNOFF PASS** again at 0020841 on the same databases, and every view check passed.
+  ``signoff run --release`` at bbb02cc: **SIGNOFF PASS** for both, 31 checks each.
 
 Release 1.2
 -----------

@@ -265,6 +265,14 @@ The core_clk reference of the base's func SDC moved from ``u_merge.meta_size[6]`
   2, gatesim 24 of 24, and 29 of 30 mutants and 19 of 20 in control logic caught, the two survivors
   those argued in ``tb/README.rst``.
 
+``signoff run --release`` of both configurations at bbb02cc, each with an ``--out`` of its own and
+``signoff/pending`` empty::
+
+    SIGNOFF PASS octans_encap: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS octans_encap_desc_framing: 31 passed; not applicable: antenna, levels, faults
+
+``record`` passed 19 of 19 items in each: the figures agree with ``runs/signoff.csv``.
+
 ``make spine-places`` at bbb02cc: the 15 spine cells stand where the spine stage put them in all nine
 stage databases (``spine cells: 15, places that differ from cts_spine or are missing: 0``).
 

@@ -28,7 +28,8 @@ endpoints timed), with its views committed as fa6a6ba. The hand-off SDCs of both
 by the mended `flow/lib/handoff_sdc.tcl` (0020841), and `signoff run --record` of both configurations at
 0020841, on the same databases and with the new bench, gave **SIGNOFF PASS** again (30 checks each, the same
 figures), and the views' own checks (`make check-views`, `make check-views-bad`, and `make eco-checks` for the
-ECO) passed.
+ECO) passed. `signoff run --release` of both configurations at bbb02cc, with nothing pending, gave **SIGNOFF
+PASS** (31 checks each, record among them: 19 figures as committed).
 
 | target (specification) | measured | run, commit |
 |---|---|---|
@@ -49,7 +50,7 @@ ECO) passed.
 | static IR drop at most 3% per rail | 2.42% (16.9 mV) on VSS; an estimate, resting on the macros' stated power | `release-1.1.2`, 1a5686b |
 | mutants: 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 in the draw of the base's sign-off at 0020841; the two survivors are argued in `tb/README.rst`. The run's own draw at 1a5686b had 18 of 20: its third survivor, the cfg reset synchronizer's test-mode output term stuck at 0, is caught by the test-mode ID read that `full_option` gained at e3327b2 (a `[[fault]]` case) | `release-1.1.2`, 0020841 |
 | coverage 90% of lines and branches | 99.79% of lines, 99.70% of branches; in CI (`make bench-signoff`) | `release-1.1.2`, 1a5686b |
-| DRC, LVS, antennas, power, sign-off in both modes at three corners | SIGNOFF PASS under `--record`, 30 checks passed, among them lock, rebuilt (11 views equal), slack, clocks, electrical, crossings, routing, drc (no judged marker), lvs (no open, no short), power (84.8 mW at TT on the workload, an estimate), ir, sdc, constrained, exceptions, goals and faults. Not applicable: antenna (no rules in the kit), frozen, levels, record (written, not compared). Release 1.1's ECO on this base: SIGNOFF PASS, 30 checks passed (setup +10.4 ps at SS, hold +8.1 ps at FF, frozen passed). Both passed again at 0020841 with the new hand-off SDCs | `release-1.1.2`, 1a5686b; ECO b7a00bf; 0020841 |
+| DRC, LVS, antennas, power, sign-off in both modes at three corners | SIGNOFF PASS under `--record`, 30 checks passed, among them lock, rebuilt (11 views equal), slack, clocks, electrical, crossings, routing, drc (no judged marker), lvs (no open, no short), power (84.8 mW at TT on the workload, an estimate), ir, sdc, constrained, exceptions, goals and faults. Not applicable: antenna (no rules in the kit), frozen, levels, record (written, not compared). Release 1.1's ECO on this base: SIGNOFF PASS, 30 checks passed (setup +10.4 ps at SS, hold +8.1 ps at FF, frozen passed). Both passed again at 0020841 with the new hand-off SDCs, and under `--release` at bbb02cc (31 checks each) | `release-1.1.2`, 1a5686b; ECO b7a00bf; 0020841; bbb02cc |
 
 Timing through the SRAMs rests on their typical-only Liberty views with a 10% derate, so every
 setup figure above is an estimate.
