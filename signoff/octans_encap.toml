@@ -110,6 +110,11 @@ fails = "bench:run/test=full_option"
 patch = "tests/cases/test_mode_read_bad/reset_sync_logic.patch"
 fails = "bench:run/test=full_option"
 
+# Known bad input of the bench: a control unit that answers a table commit without the core domain's acknowledge
+[[fault]]
+patch = "tests/cases/commit_ack_bad/commit_without_ack.patch"
+fails = "bench:run/test=reset_core,case=random_1,seed=3"
+
 # Margins of release 1.2 at sign-off, beside the specification's limits: setup at SS in func and hold at FF
 # in func and shift
 [[goal]]

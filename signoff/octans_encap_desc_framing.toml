@@ -149,6 +149,11 @@ what = "unread_input"
 names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
 reason = "every register is a 32-bit word, so the two byte-address bits are not decoded"
 
+# Known bad input of the bench: a control unit that answers a table commit without the acknowledge, in the RTL that eco-source copies
+[[fault]]
+patch = "tests/cases/commit_ack_bad/commit_without_ack.patch"
+build = "make eco-source"
+fails = "bench:run/test=reset_core,case=random_1,seed=3,cases=cases"
 
 # Hand-off views of the ECO, compared with each rebuild
 [[rebuilt]]
