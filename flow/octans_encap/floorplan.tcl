@@ -191,9 +191,12 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 1
 # No M8 straps: each M9 strap is a pin that the chip's grid lands on, so an M8 mesh would carry no
 # current of the block's own, and its arrays met the rail stacks' V8 cuts closer than the deck's 57 nm.
 
-# Macros: their M4 supply pins reach the M9 straps through stacked vias. At a 97 nm cut pitch the
-# V6 and V8 arrays meet the deck's spacing (45 and 57 nm); the default pitch puts V6 cuts 34 nm apart.
+# Macros: their M4 supply pins reach the M9 straps through stacked vias, one cut a via as in the core
+# grid. An array of cuts across the strap's width lands on M5 and M7 wider than those upright layers
+# may be (480 and 640 nm), and an array of odd width puts its landings half a nanometre off the
+# grid's own shapes, so that M6 bends and M8 gets slivers under 40 nm. make check-grid runs the kit's
+# deck on this grid over the whole die.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo [list $halo $halo $halo $halo]
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.097
+add_pdn_connect -grid macros -layers {M4 M9} -max_columns 1
 
 pdngen
