@@ -30,7 +30,8 @@ SETTINGS := flow/lib/platform.tcl $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/clock.tcl
 SDC_FILES := $(wildcard flow/$(FLOW_BLOCK).*.sdc)
 SESSION := flow/lib/common.tcl flow/lib/openroad.sh $(SETTINGS) $(BLOCK_DIR)/repair.sdc $(SDC_FILES) $(FLOW_THREADS)
 
-.PHONY: all synth floorplan global_place place ci-flow ci-flow-bad check-floorplan check-floorplan-bad early picture clean-flow FORCE
+.PHONY: all synth floorplan global_place place ci-flow ci-flow-bad check-floorplan check-floorplan-bad check-grid check-grid-bad \
+  early picture clean-flow FORCE
 
 all: place
 
@@ -129,6 +130,49 @@ check-floorplan-bad:
 	  grep -q "^FAIL $$item" $(FLOW_BUILD)/logs/check_floorplan_bad.log \
 	    || { echo "bad floorplan: no $$item failure"; exit 1; }; done
 	@echo "check_floorplan failed on the bad floorplan, as it must"
+
+# Whole-die rule check of M2 to V9 (scripts/check_grid.py): the kit's deck, sections M4 to V9, and the gaps at
+# short edges on M2, M3, M8 and M9. On a stage before routing it reads the power grid; the database is written
+# as DEF and streamed as final.gds is. CI's flow stops after global placement, whose grid is the final one.
+CHECK_GRID_DB ?= $(FLOW_BUILD)/global_place.odb
+GRID_BUILD = $(FLOW_BUILD)/grid
+# Streams CHECK_DB with the grid of $(1) (none: the database's own) into $(2).gds
+define grid_gds
+@mkdir -p $(dir $(2)) $(FLOW_BUILD)/logs
+@CHECK_DB=$(CHECK_GRID_DB) CHECK_DEF=$(2).def CHECK_GRID_TCL=$(1) $(RUN_OPENROAD) scripts/write_def.tcl \
+  > $(2).def.log 2>&1 || { tail -3 $(2).def.log; exit 1; }
+@$(KLAYOUT) -zz -r flow/lib/stream_gds.py -rd def_file=$(2).def -rd gds_file=$(2).gds -rd top=$(FLOW_BLOCK) \
+  -rd platform=$(FLOW_HOME)/platforms/asap7 -rd allow_empty='fake.*' > $(2).gds.log 2>&1 || { tail -3 $(2).gds.log; exit 1; }
+endef
+
+check-grid:
+	@$(call check_inputs,$(CHECK_GRID_DB))
+	$(call grid_gds,,$(GRID_BUILD)/grid/$(notdir $(basename $(CHECK_GRID_DB))))
+	$(KLAYOUT) -zz -r scripts/check_grid.py -rd gds_file=$(GRID_BUILD)/grid/$(notdir $(basename $(CHECK_GRID_DB))).gds \
+	  -rd work=$(GRID_BUILD)/grid -rd threads=$(FLOW_THREADS) -rd mode=grid -rd top=$(FLOW_BLOCK)
+
+# The check must fail on the grid whose macro stacks held arrays of cuts, on the same database, with each of the
+# five rules that grid broke, and on the gap cases of every length class
+GRID_BAD_RULES := M5.W.2 M6.AUX.3 M7.W.2 M8.L.1 M8.W.1
+GRID_BAD_GAPS := M2.S.2 M2.S.3 M2.S.4-5 M8.S.1 M8.S.2 M8.S.3
+check-grid-bad:
+	@$(call check_inputs,$(CHECK_GRID_DB))
+	$(call grid_gds,tests/cases/grid_bad/old_grid.tcl,$(GRID_BUILD)/bad/old_grid)
+	@if $(KLAYOUT) -zz -r scripts/check_grid.py -rd gds_file=$(GRID_BUILD)/bad/old_grid.gds -rd work=$(GRID_BUILD)/bad \
+	    -rd threads=$(FLOW_THREADS) -rd mode=grid -rd top=$(FLOW_BLOCK) > $(FLOW_BUILD)/logs/check_grid_bad.log 2>&1; then \
+	  echo "check_grid passed the grid of arrayed macro stacks"; exit 1; fi
+	@grep -E '^FAIL' $(FLOW_BUILD)/logs/check_grid_bad.log
+	@for rule in $(GRID_BAD_RULES); do grep -q "^FAIL deck $$rule:" $(FLOW_BUILD)/logs/check_grid_bad.log \
+	  || { echo "bad grid: no $$rule failure"; exit 1; }; done
+	@if $(KLAYOUT) -zz -r scripts/check_grid.py -rd shapes=tests/cases/grid_bad/short_gaps.txt -rd work=$(GRID_BUILD)/gaps \
+	    > $(FLOW_BUILD)/logs/check_grid_gaps.log 2>&1; then \
+	  echo "check_grid passed the short gaps"; exit 1; fi
+	@grep -E '^FAIL' $(FLOW_BUILD)/logs/check_grid_gaps.log
+	@for key in $(GRID_BAD_GAPS); do grep -q "^FAIL gaps $$key: 1 gaps" $(FLOW_BUILD)/logs/check_grid_gaps.log \
+	  || { echo "short gaps: no single $$key failure"; exit 1; }; done
+	@test $$(grep -c '^FAIL gaps' $(FLOW_BUILD)/logs/check_grid_gaps.log) = $(words $(GRID_BAD_GAPS)) \
+	  || { echo "short gaps: failures other than $(GRID_BAD_GAPS)"; exit 1; }
+	@echo "check_grid failed on the arrayed macro stacks and on the short gaps, as it must"
 
 # Constraints and taps before routing, on the placed database
 early: $(FLOW_BUILD)/global_place.odb

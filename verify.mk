@@ -8,7 +8,7 @@ SIGNOFF_BUILD := build/signoff
 
 # The project's test command: what CI runs on every landing
 TEST_TARGETS := model-test cases-current reset-fanout four-state bench-assertions bench-signoff \
-                eco-model-test eco-bench ci-flow ci-flow-bad check-floorplan-bad
+                eco-model-test eco-bench ci-flow ci-flow-bad check-floorplan-bad check-grid check-grid-bad
 
 test: $(TEST_TARGETS)
 

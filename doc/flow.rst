@@ -29,6 +29,10 @@ Running it
      - the floorplan check on the detailed placement
    * - ``make check-floorplan-bad``
      - shows that the floorplan check fails on ``tests/cases/floorplan_bad``
+   * - ``make check-grid``
+     - the whole-die rule check of M2 to V9 on the power grid of the globally placed database
+   * - ``make check-grid-bad``
+     - shows that the whole-die rule check fails on ``tests/cases/grid_bad``
    * - ``make early``
      - ``signoff run --early`` on the globally placed database
    * - ``make picture``
@@ -128,8 +132,12 @@ The power grid has rails on M1 and M2 and 0.8 um straps at a 5.4 um pitch on M9,
 block's supply pins. The rails and the macros' M4 pins reach M9 through stacked vias. A rail-to-strap
 via has a single cut on each layer: a via as wide as the 0.8 um strap puts a 0.8 um landing on M3, M4
 and M5 at every rail, which took about a fifth of the M3 tracks from the router, and two cuts across
-put the V6 cuts 34 nm apart, under the deck's 45 nm. The macro stacks use a cut pitch of 97 nm, at
-which both the V6 and the V8 arrays meet the deck's spacing. M8 carries no straps. Every M9 strap
+put the V6 cuts 34 nm apart, under the deck's 45 nm. The macro stacks have a single cut on each
+layer too: an array of cuts across the strap lands on M5 and M7 wider than those layers may be (480
+and 640 nm), and an array of odd width puts its landings half a nanometre off the grid's own M6 and
+M8 shapes, which makes M6 bend and leaves M8 slivers under 40 nm. ``make check-grid`` runs the kit's
+deck from M4 to V9, and a measure of the gaps at short edges on M2, M3, M8 and M9, over the whole
+die of the grid (see Checks). M8 carries no straps. Every M9 strap
 is a pin, so an M8 mesh would carry no current of the block's own, and its via arrays met the rail
 stacks' V8 cuts closer than the deck allows (7,228 markers in ``signoff-3``). Signals route on M1 to
 M7, and clock wires are estimated on M5.
@@ -191,6 +199,28 @@ because the stacked regfiles keep their pins on the M4 tracks), aspect ratio of 
 edge and layers, tx pins over at least 30 um, macro orientation, signal layers M1 to M7 and supply
 wires only on M1, M2, M8 and M9, and 16 chains within 10% of each other that change domain only at a
 lockup latch. Chains are traced through the buffers and inverters that repair puts on their nets.
+
+``scripts/check_grid.py`` checks the metal stack from M2 to V9 of a GDS over the whole die, where
+the sign-off DRC reads sampled windows. It runs the kit's KLayout deck, its rule sections of M4 to
+V9, in 40 um tiles, and measures the space between facing edges on M2, M3, M8 and M9 by the length
+class of the two edges, as the kit's rules give it, since the deck's own spacing rules on these layers
+drop every pair with a short edge. Pin shapes count as drawn metal. Any marker of a judged rule and
+any gap under its rule fails it, as do a deck that does not finish and a rule that gives no result.
+Not judged: the deck's M8 and M9 width rules for long shapes (W.2 to W.4), which it codes on shapes
+shorter than their length range, so that every 40 nm landing of a via stack breaks them, and V4 to
+V7's AUX.2 rule (a cut as wide as the metal above it), which every stack of the power grid breaks:
+pdngen's V5 via draws 46 x 54 nm pads on M5 and M6 around a 24 x 32 nm cut, which widens V4's
+landing on M5, and V8's 40 nm pad widens V7's 32 nm landing on M8. The kit's vias VIA45 to VIA78
+each meet the rule alone. On the routed layout, M4 to M7's tip-to-tip and run-length rules
+(S.3 to S.5) are not judged either: the technology LEF does not give them to the router. M1 is left
+out, because the kit's cells break its short-edge spacing rules. ``make check-grid`` writes the
+globally placed database as DEF, streams it as ``final.gds`` is streamed and checks it, which reads
+the power grid, since nothing above M1 is routed yet. ``make check-grid-bad`` must see it fail on
+``tests/cases/grid_bad/old_grid.tcl``, the grid whose macro stacks held arrays of eight cuts at a
+97 nm pitch, built again on the same database, with M5.W.2, M6.AUX.3, M7.W.2, M8.L.1 and M8.W.1,
+and on ``tests/cases/grid_bad/short_gaps.txt`` with one gap in each length class of M2 and M8.
+``make check-layout-grid`` runs it on ``final.gds``, as a part of ``make signoff`` for the release
+and, in ``make eco-checks``, for the ECO.
 
 After placement
 ---------------

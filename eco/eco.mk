@@ -160,7 +160,7 @@ eco-bench-signoff: $(ECO_BUILD)/design.json
 ECO_UTILIZATION_SKIP := the ECO adds cells to the routed layout of the release, whose own check measured the starting utilization on its placed database
 eco-checks: $(ECO_BUILD)/design.json
 	@status=0; rm -f $(ECO_BUILD)/scan/final.odb; \
-	for target in check-back check-floorplan check-scan check-views; do \
+	for target in check-back check-floorplan check-layout-grid check-scan check-views; do \
 	  echo "=== eco $$target"; \
 	  CHECK_UTILIZATION_SKIP='$(ECO_UTILIZATION_SKIP)' $(ECO_MAKE) -k -o $(ECO_FLOW)/final.odb $$target \
 	    SCAN_DB=$(ECO_FLOW)/final.odb CHECK_FLOORPLAN_DB=$(ECO_FLOW)/final.odb \

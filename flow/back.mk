@@ -9,7 +9,7 @@ VIEWS := $(FLOW_BUILD)/views
 CORNERS := SS TT FF
 
 .PHONY: cts global_route detail_route route_fix route_eco final gds routed-picture views check-clock-tree check-hold-buffers check-slvt \
-  check-back check-back-bad signoff stage-checksums spine-places
+  check-back check-back-bad check-layout-grid signoff stage-checksums spine-places
 
 ifndef ECO_SUBMAKE
 cts: $(FLOW_BUILD)/cts.odb
@@ -195,6 +195,13 @@ check-slvt:
 
 check-back: check-clock-tree check-hold-buffers check-slvt
 
+# The whole-die rule check of M2 to V9 (scripts/check_grid.py) on final.gds. The routed layout leaves M4 to M7's
+# tip-to-tip and run-length rules unjudged, since the technology LEF does not give them to the router.
+check-layout-grid:
+	@$(call check_inputs,$(FLOW_BUILD)/final.gds)
+	$(KLAYOUT) -zz -r scripts/check_grid.py -rd gds_file=$(FLOW_BUILD)/final.gds -rd work=$(FLOW_BUILD)/grid/final \
+	  -rd threads=$(FLOW_THREADS) -rd mode=layout -rd top=$(FLOW_BLOCK) 2>&1 | tee $(FLOW_BUILD)/logs/check_layout_grid.log
+
 # Each check must fail on its bad case and name the miss
 check-back-bad:
 	@mkdir -p $(FLOW_BUILD)/logs
@@ -248,7 +255,7 @@ signoff: views
 	@$(MAKE) --no-print-directory -o $(FLOW_BUILD)/final.odb stage-checksums
 	@status=0; signoff run signoff/$(FLOW_BLOCK).toml $(SIGNOFF_ARGS) || status=1; \
 	rm -f $(SCAN_BUILD)/final.odb; \
-	for target in check-back check-back-bad check-floorplan check-scan four-state check-views check-views-bad; do \
+	for target in check-back check-back-bad check-floorplan check-layout-grid check-scan four-state check-views check-views-bad; do \
 	  echo "=== $$target"; \
 	  $(MAKE) --no-print-directory -k -o $(FLOW_BUILD)/final.odb $$target SCAN_DB=$(FLOW_BUILD)/final.odb \
 	    || { echo "FAILED: $$target"; status=1; }; \

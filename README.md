@@ -102,7 +102,8 @@ It runs the model's self-test, checks that the committed cases are the generator
 fan-out and four-state checks, `signoff run --only lock,design,bench,mutants,coverage`, the same model,
 cases and `signoff run --only lock,design,bench` for release 1.1's patched copy (`make eco-model-test`,
 `make eco-bench`), the flow through global placement with its constraint checks and the floorplan check,
-and `signoff run --early` on the placed database.
+`signoff run --early` on the placed database, and the whole-die rule check of M2 to V9 on that database's
+power grid with its bad cases (`make check-grid`, `make check-grid-bad`).
 
 CI runs [.ci/run](.ci/run) on a clean checkout. It sets an empty `HOME` and `TMPDIR=/tmp`, installs make,
 python3 and patch if one of them is missing, and stops if yosys, openroad, verilator, iverilog, signoff or
@@ -129,7 +130,9 @@ in the same build reruns only the stages whose inputs changed.
 
 Other targets: `make synth`, `make floorplan`, `make place` (through detailed placement),
 `make model` (regenerates `tests/cases`), `make cts`, `make global_route`, `make detail_route`,
-`make route_fix`, `make route_eco`, `make gds` and `make views` (the stages after placement), `make check-views`
+`make route_fix`, `make route_eco`, `make gds` and `make views` (the stages after placement),
+`make check-layout-grid` (the whole-die rule check of M2 to V9 on `final.gds`, part of `make signoff` and of
+`make eco-checks`), `make check-views`
 and `make check-views-bad` (the hand-off views' own checks, `doc/integration.rst`), `make stage-checksums` (the
 MD5 and size of every stage's database in a build), and `make eco`, `make eco-final`, `make eco-gds`,
 `make eco-views`, `make eco-checks` and `make eco-signoff` (release 1.1's functional ECO on the release's final
