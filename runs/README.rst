@@ -183,7 +183,7 @@ latest whole run, written by ``signoff run --record`` (run ``release-1.0.1``, wr
      - 0
      - -7.0 at FF on one endpoint in each mode (8 in func before the ECO's hold swaps)
      - as ``signoff-4``
-     - 0 router violations after pass 13; DRC and LVS clean
+     - 0 router violations after pass 13; sign-off DRC (sampled windows) and LVS clean; the macro stacks of its grid break M5.W.2, M6.AUX.3, M7.W.2, M8.L.1 and M8.W.1 over the whole die (measured on ``grid-mend``'s bad case, not on this GDS)
      - 11,421 cell area routed; hold buffers 5.46% of cell area
    * - `tree-spine <tree-spine.rst>`_ (the placement of ``signoff-5`` through the tree stage, ten trees)
      - eeda4a3 for the committed tree; RTL 18044df
@@ -210,7 +210,7 @@ latest whole run, written by ``signoff run --record`` (run ``release-1.0.1``, wr
      - 0
      - +8.0 at FF in func, +7.3 in shift
      - none
-     - 0 router violations after pass 16; DRC and LVS clean; SIGNOFF PASS, 27 checks; own clock-tree check: insertion 354.1 ps at SS
+     - 0 router violations after pass 16; sign-off DRC (sampled windows) and LVS clean; the macro stacks of its grid break M5.W.2, M6.AUX.3, M7.W.2, M8.L.1 and M8.W.1 over the whole die (measured on ``grid-mend``'s bad case, not on this GDS); SIGNOFF PASS, 27 checks; own clock-tree check: insertion 354.1 ps at SS
      - 11,187 cell area routed; hold buffers 3.41% of cell area
    * - `closing-2 <closing-2.rst>`_ (``make signoff`` on a clean clone at 12 threads, then the routed repair and after again, then the release verdict)
      - cd487a0 through detailed route, 5341961 from the routed repair on, ae3f4be for the release verdict; RTL 18044df
@@ -219,7 +219,7 @@ latest whole run, written by ``signoff run --record`` (run ``release-1.0.1``, wr
      - 0
      - +5.2 at FF in func, +0.4 in shift
      - none
-     - 0 router violations after pass 12, and after pass 3 of the repair's incremental route; DRC and LVS clean; SIGNOFF PASS with --release, 30 checks; own clock-tree check passes: insertion 323.4 ps at SS
+     - 0 router violations after pass 12, and after pass 3 of the repair's incremental route; sign-off DRC (sampled windows) and LVS clean; the macro stacks of its grid break M5.W.2, M6.AUX.3, M7.W.2, M8.L.1 and M8.W.1 over the whole die (measured on ``grid-mend``'s bad case, not on this GDS); SIGNOFF PASS with --release, 30 checks; own clock-tree check passes: insertion 323.4 ps at SS
      - 11,180 cell area routed; hold buffers 3.37% of cell area
    * - ``c6-B`` (``closing-2``'s placement through the tree stage to global route, 3 threads; in `spine-route <spine-route.rst>`_)
      - 48399d9 with each spine level on its own row (trial clone only); RTL 18044df
@@ -237,7 +237,7 @@ latest whole run, written by ``signoff run --record`` (run ``release-1.0.1``, wr
      - 0
      - +5.2 at FF in func, +0.4 in shift
      - none
-     - 0 router violations after pass 12, and after pass 3 of the repair's incremental route; DRC and LVS clean; SIGNOFF PASS, 29 checks (record written); every stage database equal to ``closing-2``'s
+     - 0 router violations after pass 12, and after pass 3 of the repair's incremental route; sign-off DRC (sampled windows) and LVS clean; the macro stacks of its grid break M5.W.2, M6.AUX.3, M7.W.2, M8.L.1 and M8.W.1 over the whole die (measured on ``grid-mend``'s bad case, not on this GDS); SIGNOFF PASS, 29 checks (record written); every stage database equal to ``closing-2``'s
      - 11,180 cell area routed; hold buffers 3.37% of cell area
    * - `rebuild-elsewhere <rebuild-elsewhere.rst>`_ (the placement stage alone on ``closing-3``'s global placement, 12 threads, one condition changed at a time)
      - 6cb019c and 681df54; RTL 18044df
@@ -255,7 +255,7 @@ latest whole run, written by ``signoff run --record`` (run ``release-1.0.1``, wr
      - 0
      - +4.9 at FF in func, +1.9 in shift
      - none
-     - 0 router violations after pass 13 (30,154 after pass 0), and after pass 3 of the repair's incremental route; DRC and LVS clean; SIGNOFF PASS with --release, 30 checks; own clock-tree check passes: insertion 321.8 ps at SS
+     - 0 router violations after pass 13 (30,154 after pass 0), and after pass 3 of the repair's incremental route; sign-off DRC (sampled windows) and LVS clean; the macro stacks of its grid break M5.W.2, M6.AUX.3, M7.W.2, M8.L.1 and M8.W.1 over the whole die (measured on ``grid-mend``'s bad case, not on this GDS); SIGNOFF PASS with --release, 30 checks; own clock-tree check passes: insertion 321.8 ps at SS
      - 11,180.8 cell area routed; hold buffers 3.38% of cell area
    * - `release-1.1 <release-1.1.rst>`_ (the descriptor framing ECO on release 1.0.1's final database, at 12 threads, then its sign-off with ``--record``)
      - ECO at 7c1a2e5 to the route, views and verdict at the landing commit; RTL 18044df with ``eco/desc_framing/desc_framing.patch``
@@ -275,3 +275,12 @@ latest whole run, written by ``signoff run --record`` (run ``release-1.0.1``, wr
      - none
      - as in ``release-1.0.1`` and ``release-1.1``; SIGNOFF PASS for both configurations, every project check passes
      - 11,180.8 and 11,186.3 cell area routed
+   * - `grid-mend <grid-mend.rst>`_ (the macro stacks with one cut; ``make views`` at 12 threads on a new build, landed unfinished)
+     - bdca23f; RTL 98719f5
+     - the routed repair's detailed route (not finished)
+     - +1.0 routed, extracted, before the routed repair (+13.2 at global route)
+     - 0
+     - -0.5 at FF on one endpoint, before the routed repair
+     - none
+     - 1 router violation after pass 24 (M6 spacing, VDD rail stack and the core clock spine); the whole-die check of the grid finds 0 judged markers and 0 gaps (the grid of 1898758 on the same database: M5.W.2 3,817, M6.AUX.3 7,198, M7.W.2 3,598, M8.L.1 17,995, M8.W.1 10,797); no GDS
+     - not measured

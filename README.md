@@ -31,6 +31,14 @@ figures), and the views' own checks (`make check-views`, `make check-views-bad`,
 ECO) passed. `signoff run --release` of both configurations at bbb02cc, with nothing pending, gave **SIGNOFF
 PASS** (31 checks each, record among them: 19 figures as committed).
 
+Release 1.1.2's layout (1a5686b) is the last finished layout, and its figures are those below. Its GDS, and
+that of release 1.1's ECO on it, break M5.W.2, M6.AUX.3, M7.W.2, M8.L.1 and M8.W.1 of the kit's deck at
+the SRAM macros' supply stacks over the whole die, which the sign-off drc, reading sampled windows, does not
+reach (Open). The power grid is mended from bdca23f on, and `make check-layout-grid` in `make signoff` now
+runs the deck over the whole die. The layout with the mended grid, run `grid-mend`
+([runs/grid-mend.rst](runs/grid-mend.rst)), was still in its routed repair when this work was landed: it has
+no GDS and no sign-off.
+
 | target (specification) | measured | run, commit |
 |---|---|---|
 | about 50,000 cells, `OPT_WORDS` 16 to 24 nearest it | 71,689 cells at 16 words (76,479 at 20, 80,063 at 24): `OPT_WORDS` = 16. 67,816 cells on the current RTL, with the windowed packer (75,021 before it), 36% above the plan; 79,119 placed cells in the final database | `opt-words`, 5aac172; `release-1.1.2`, 1a5686b |
@@ -47,10 +55,10 @@ PASS** (31 checks each, record among them: 19 figures as committed).
 | aspect ratio at least 3, long sides north and south | core 369.8 x 90.7 um, 4.08 | `release-1.0.1`, 681df54 |
 | starting utilization 48%, on an outline that does not grow | 47.7% of the placeable area at the floorplan, measured as the floorplan check measures it, on the fixed outline: die 378.432 x 99.360 um, 37,601.0 um2 (goal at most 37,601.1) | `release-1.0.1`, 681df54 |
 | signals on M1 to M7, supplies on M8 and M9 | met: no net above M7, supply straps on M9 only, and the routing check clean. Detailed route and each step of the routed repair ended with no violation. Global route: no overflow | `release-1.1.1`, d6a5057; `release-1.1.2`, 1a5686b |
-| static IR drop at most 3% per rail | 2.42% (16.9 mV) on VSS; an estimate, resting on the macros' stated power | `release-1.1.2`, 1a5686b |
+| static IR drop at most 3% per rail | 2.42% (16.9 mV) on VSS; an estimate, resting on the macros' stated power. Not measured on the mended grid, whose macro stacks have one cut a via | `release-1.1.2`, 1a5686b |
 | mutants: 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 in the draw of the base's sign-off at 0020841; the two survivors are argued in `tb/README.rst`. The run's own draw at 1a5686b had 18 of 20: its third survivor, the cfg reset synchronizer's test-mode output term stuck at 0, is caught by the test-mode ID read that `full_option` gained at e3327b2 (a `[[fault]]` case) | `release-1.1.2`, 0020841 |
 | coverage 90% of lines and branches | 99.79% of lines, 99.70% of branches; in CI (`make bench-signoff`) | `release-1.1.2`, 1a5686b |
-| DRC, LVS, antennas, power, sign-off in both modes at three corners | SIGNOFF PASS under `--record`, 30 checks passed, among them lock, rebuilt (11 views equal), slack, clocks, electrical, crossings, routing, drc (no judged marker), lvs (no open, no short), power (84.8 mW at TT on the workload, an estimate), ir, sdc, constrained, exceptions, goals and faults. Not applicable: antenna (no rules in the kit), frozen, levels, record (written, not compared). Release 1.1's ECO on this base: SIGNOFF PASS, 30 checks passed (setup +10.4 ps at SS, hold +8.1 ps at FF, frozen passed). Both passed again at 0020841 with the new hand-off SDCs, and under `--release` at bbb02cc (31 checks each) | `release-1.1.2`, 1a5686b; ECO b7a00bf; 0020841; bbb02cc |
+| DRC, LVS, antennas, power, sign-off in both modes at three corners | SIGNOFF PASS under `--record`, 30 checks passed, among them lock, rebuilt (11 views equal), slack, clocks, electrical, crossings, routing, drc (no judged marker in its sampled windows; over the whole die the macro stacks break five rules, see Open), lvs (no open, no short), power (84.8 mW at TT on the workload, an estimate), ir, sdc, constrained, exceptions, goals and faults. Not applicable: antenna (no rules in the kit), frozen, levels, record (written, not compared). Release 1.1's ECO on this base: SIGNOFF PASS, 30 checks passed (setup +10.4 ps at SS, hold +8.1 ps at FF, frozen passed). Both passed again at 0020841 with the new hand-off SDCs, and under `--release` at bbb02cc (31 checks each) | `release-1.1.2`, 1a5686b; ECO b7a00bf; 0020841; bbb02cc |
 
 Timing through the SRAMs rests on their typical-only Liberty views with a 10% derate, so every
 setup figure above is an estimate.
@@ -74,6 +82,23 @@ Release 1.1.2 is laid out with the flow of release 1.2, whose clock spine is rou
 
 ## Open
 
+- DRC over the whole die: release 1.1.2's final GDS and its ECO's break five rules of the kit's deck at
+  the macros' supply stacks, whose vias held rows of eight cuts across each M9 strap. On that grid, built
+  again on run `grid-mend`'s globally placed database (`make check-grid-bad`): M5.W.2 3,817 markers,
+  M6.AUX.3 7,198, M7.W.2 3,598, M8.L.1 17,995 and M8.W.1 10,797. They are listed in `signoff/pending`. The
+  grid is mended at bdca23f (one cut a via), and `make check-grid` finds no judged marker and no short gap
+  on the new grid, but the layout with it (`grid-mend`) did not finish: detailed route left one M6 spacing
+  violation between a VDD rail stack and the core clock spine, and the run was in the routed repair when
+  the work was landed. Still to do on that layout: the GDS, `make check-layout-grid` on it (not yet run on
+  any routed GDS), the IR drop with single-cut macro stacks, both configurations' sign-off, their views and
+  the run table's figures. No ECO or metal-change script was written for the old grid.
+- The specification of `TABLE_COMMIT` against a core reset (doc/interface.rst, the register section) has
+  two gaps, found by reading it against the RTL and the bench's `reset_core` run. No sentence says that a
+  descriptor accepted after a commit's OKAY response uses the new row. And the text says that a commit
+  already waiting for the core domain when a core reset begins responds SLVERR, while the RTL answers OKAY,
+  with the row written, when `core_rst_n` falls 5.5 to 7.5 core cycles after the commit's handshake; the
+  bench accepts either answer there. The `commit_ack_bad` fault fails the bench at only one of the eight
+  reset positions (3.5 cycles after the handshake).
 - `flow/lib/eco_setup.tcl` repeats for the ECO the flavour swap that `flow/lib/route_eco.tcl` makes for the
   base; one step for both is left to the next layout.
 - Release 1.2's items (routed skew of the spine, the eastern path) are unchanged. `make spine-places` on this
