@@ -59,8 +59,37 @@ and on ``tests/cases/grid_bad/short_gaps.txt`` with one failure in each of M2.S.
 M8.S.1, M8.S.2 and M8.S.3. The first run of the check on the globally placed database kept the
 standard cells' own shapes, and found 23,506 M2 gaps between the kit's flops, whose cells draw wires
 on M2, and the rails: before detailed placement the cells do not stand on their rows. The grid mode
-now leaves the standard cells out; the layout mode keeps them. The layout mode has not yet run on a
-routed GDS.
+now leaves the standard cells out; the layout mode keeps them.
+
+The layout mode ran once on a routed layout: this run's detailed-route database (``route.odb``, before
+the routed repair), written as DEF and streamed by the recipe of ``make check-grid``, then checked with
+``mode=layout`` at 4 threads (4 min, 1.5 GB). It fails::
+
+    deck M4.S.3: 30 markers, not judged: ...
+    deck M4.S.4: 26 markers, not judged: ...
+    deck M4.S.5: 5296 markers, not judged: ...
+    deck M5.S.5: 1280 markers, not judged: ...
+    deck M8.W.2: 38398 markers, not judged: ...
+    deck V4.M5.AUX.2: 19030 markers, not judged: ...
+    deck V5.M6.AUX.2: 44991 markers, not judged: ...
+    deck V7.M8.AUX.2: 19199 markers, not judged: ...
+    deck: 100 rules of M4 to V9 over the whole die, 0 judged markers
+    gaps M2: 404025 polygons, 386960 facing pairs under 46 nm measured, 0 under their rule
+    FAIL gaps M3.S.2: 92 gaps under 25 nm; smallest 21.00 nm at (110.5485, 53.3430) um between edges of 23104.0 and 34.0 nm
+    gaps M3: 293087 polygons, 297724 facing pairs under 46 nm measured, 92 under their rule
+    gaps M8: 19030 polygons, 0 facing pairs under 46 nm measured, 0 under their rule
+    gaps M9: 137 polygons, 0 facing pairs under 46 nm measured, 0 under their rule
+    FAIL grid rules: 92 failures in build/flow/grid/route/route.gds (layout)
+
+No judged rule of the deck has a marker, and the macro stacks break none of the five rules. Two
+findings are open. There are 92 M3 gaps under the 25 nm that the kit gives a short edge facing a long
+one. At the first place they lie between the rail stacks' M3 pads (18 x 34 nm, at x 110.559 to
+110.577 um, centred on the M9 strap and so 3 nm off the M3 track at 110.556) and a 23 um signal
+wire that the router put on the next track (x 110.520 to 110.538 um), 21 nm away, which the
+technology LEF's 18 nm spacing allows. The other 91 were not looked at one by one. And the router's vias add 25,792
+V5.M6.AUX.2 markers to the grid's 19,199, which the check leaves unjudged with the grid's; their cause
+was not studied either. The rules that the check leaves unjudged on a routed layout (M4 and M5's
+S.3 to S.5) have 6,632 markers.
 
 How the run was made
 --------------------
@@ -116,7 +145,8 @@ release-1.1.2's), and the spine's wire met this stack. Why the placement moved w
 65 minutes.
 
 Not reached: the routed repair's end, the routed ECO, the final database, the GDS, the views, the
-sign-off of both configurations, ``make check-layout-grid`` on the new GDS, the IR drop of the grid
+sign-off of both configurations, ``make check-layout-grid`` on the new GDS (run above on the
+detailed-route database only), the IR drop of the grid
 with single-cut macro stacks, and release 1.1's ECO on this base.
 
 Databases

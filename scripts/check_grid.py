@@ -38,10 +38,10 @@ UNJUDGED = {
     **{f"M{n}.W.{k}": "the deck codes the width of a long shape on shapes shorter than the rule's length "
                       "range (W.2 for lengths of 400 nm and more flags edges under 400 nm), so every "
                       "40 nm landing of a via stack breaks it" for n in (8, 9) for k in (2, 3, 4)},
-    **{f"V{n}.M{n + 1}.AUX.2": "a stacked via of the power grid: pdngen's V5 via draws 46 x 54 nm pads on M5 and "
-                               "M6 around its 24 x 32 nm cut, which widens V4's 24 nm landing on M5 and is "
-                               "wider than the cut on M6, and V8's 40 nm pad widens V7's 32 nm landing on M8; "
-                               "the kit's vias VIA45 to VIA78 each meet the rule alone"
+    **{f"V{n}.M{n + 1}.AUX.2": "every stacked via of the power grid breaks it: pdngen's V5 via draws 46 x 54 nm "
+                               "pads on M5 and M6 around its 24 x 32 nm cut, which widens V4's 24 nm landing on "
+                               "M5, and V8's 40 nm pad widens V7's 32 nm landing on M8. The router's vias break "
+                               "V5.M6.AUX.2 too (see README, Open), for a cause not yet studied"
        for n in (4, 5, 6, 7)},
 }
 # In a routed layout, also the rules that the technology LEF does not give the router

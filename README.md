@@ -89,9 +89,17 @@ Release 1.1.2 is laid out with the flow of release 1.2, whose clock spine is rou
   grid is mended at bdca23f (one cut a via), and `make check-grid` finds no judged marker and no short gap
   on the new grid, but the layout with it (`grid-mend`) did not finish: detailed route left one M6 spacing
   violation between a VDD rail stack and the core clock spine, and the run was in the routed repair when
-  the work was landed. Still to do on that layout: the GDS, `make check-layout-grid` on it (not yet run on
-  any routed GDS), the IR drop with single-cut macro stacks, both configurations' sign-off, their views and
-  the run table's figures. No ECO or metal-change script was written for the old grid.
+  the work was landed. Still to do on that layout: the GDS, `make check-layout-grid` on it, the IR drop with
+  single-cut macro stacks, both configurations' sign-off, their views and the run table's figures. No ECO or
+  metal-change script was written for the old grid.
+- The whole-die check on `grid-mend`'s detailed-route database (layout mode, before the routed repair) finds
+  no judged deck marker but fails on 92 M3 gaps under 25 nm between a short edge and a long one (smallest
+  21 nm). At the first, a rail stack's 34 nm M3 pad, centred on its M9 strap and 3 nm off the M3 track,
+  faces a signal wire on the next track 21 nm away, which the technology LEF's 18 nm spacing allows.
+  `make check-layout-grid`, and so `make signoff`, will fail on a layout that keeps them; no fix is made
+  yet. The check also leaves V5.M6.AUX.2
+  unjudged, which the router's vias break 25,792 times on that database besides the grid's 19,199, for a
+  cause not yet studied.
 - The specification of `TABLE_COMMIT` against a core reset (doc/interface.rst, the register section) has
   two gaps, found by reading it against the RTL and the bench's `reset_core` run. No sentence says that a
   descriptor accepted after a commit's OKAY response uses the new row. And the text says that a commit
