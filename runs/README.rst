@@ -277,7 +277,7 @@ latest whole run, written by ``signoff run --record`` (run ``release-1.0.1``, wr
      - 11,180.8 and 11,186.3 cell area routed
    * - `grid-mend <grid-mend.rst>`_ (the macro stacks with one cut; ``make views`` at 12 threads on a new build, landed unfinished)
      - bdca23f; RTL 98719f5
-     - the routed repair's detailed route (not finished)
+     - the routed repair's shift step (not finished; its func step routed clean)
      - +1.0 routed, extracted, before the routed repair (+13.2 at global route)
      - 0
      - -0.5 at FF on one endpoint, before the routed repair

@@ -99,8 +99,8 @@ How the run was made
 - A local CI run (``.ci/run`` on a clean clone of fb04753, empty ``HOME``) ran beside detailed route
   from 02:12 to 02:48: 13 targets passed, 0 failed, among them ``check-grid`` and
   ``check-grid-bad``.
-- The work was landed at 05:50 UTC, inside the working session's six hours, while the routed repair
-  was still in its detailed route; the run ends with the session.
+- The work was landed at about 05:45 UTC, inside the working session's six hours, while the routed
+  repair's shift step was still running; the run ends with the session.
 
 Figures
 -------
@@ -132,15 +132,24 @@ Timing through the SRAMs rests on their typical-only views and is an estimate.
    * - routed, extracted, before the routed repair, core_clk at SS and FF
      - setup -16.8 ps on 10 endpoints
      - setup +1.0 ps; hold -0.5 ps on 1 endpoint at FF
-   * - routed repair (func)
+   * - routed, extracted, before the routed repair, scan_clk hold at FF in shift
+     - -26.0 ps on 120 endpoints
+     - -28.7 ps on 77 endpoints
+   * - routed repair, func step
      - clean
-     - 600 violations after pass 0 of its detailed route, in pass 2 at landing
+     - 93 cells new or resized, 219 nets routed again; 0 violations after its detailed route (600
+       after pass 0)
+   * - routed repair, shift step
+     - clean, 157 hold cells
+     - in its detailed route at landing
 
 The one violation that detailed route left is a metal spacing on M6 between a VDD rail stack (its
 via5_6 and via6_7 landings at x 169.993 to 170.047 um, y 49.383 to 49.437 um, under the VDD strap at
 x 169.62 to 170.42 um) and the core clock spine's ``core_clock_tap_3_net``. The rail stacks did not
 change in this run; the placement did (every database from the floorplan on differs from
-release-1.1.2's), and the spine's wire met this stack. Why the placement moved was not studied. Detailed route took
+release-1.1.2's), and the spine's wire met this stack. Why the placement moved was not studied. The
+func step of the routed repair, whose detailed route reworks the regions with violations, ended with
+none. Detailed route took
 2 hours 33 minutes (24 passes, with the CI run beside it for 36 minutes), where release-1.0.1's took
 65 minutes.
 
@@ -168,4 +177,4 @@ Stage databases by MD5 and size in bytes::
 
 Times (stage logs' last write, UTC): synthesis 23:59, floorplan 00:00, global placement 00:01,
 placement 00:05, the spine and trees with their repair 00:29, global route and its repair 01:06,
-detailed route 03:40.
+detailed route 03:40, the routed repair's func step 05:02 (its detailed route took about an hour).

@@ -88,8 +88,8 @@ Release 1.1.2 is laid out with the flow of release 1.2, whose clock spine is rou
   M6.AUX.3 7,198, M7.W.2 3,598, M8.L.1 17,995 and M8.W.1 10,797. They are listed in `signoff/pending`. The
   grid is mended at bdca23f (one cut a via), and `make check-grid` finds no judged marker and no short gap
   on the new grid, but the layout with it (`grid-mend`) did not finish: detailed route left one M6 spacing
-  violation between a VDD rail stack and the core clock spine, and the run was in the routed repair when
-  the work was landed. Still to do on that layout: the GDS, `make check-layout-grid` on it, the IR drop with
+  violation between a VDD rail stack and the core clock spine, which the routed repair's func step removed,
+  and the run was in the routed repair's shift step when the work was landed. Still to do on that layout: the GDS, `make check-layout-grid` on it, the IR drop with
   single-cut macro stacks, both configurations' sign-off, their views and the run table's figures. No ECO or
   metal-change script was written for the old grid.
 - The whole-die check on `grid-mend`'s detailed-route database (layout mode, before the routed repair) finds
