@@ -141,7 +141,7 @@ Timing through the SRAMs rests on their typical-only views and is an estimate.
        after pass 0)
    * - routed repair, shift step
      - clean, 157 hold cells
-     - in its detailed route at landing
+     - in its detailed route at landing (181 violations after pass 0)
 
 The one violation that detailed route left is a metal spacing on M6 between a VDD rail stack (its
 via5_6 and via6_7 landings at x 169.993 to 170.047 um, y 49.383 to 49.437 um, under the VDD strap at
